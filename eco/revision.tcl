@@ -39,21 +39,7 @@ proc revision_open {round} {
 # Every LVT cell on a path within the margin at the slow corner, registers
 # and clock gates aside, takes its SLVT flavour.
 proc revision_swap_flavours {margin} {
-    global slow_corner
-    for {set pass 0} {$pass < 4} {incr pass} {
-        set path_ends [find_timing_paths -path_delay max -scenes [get_scenes $slow_corner] \
-            -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin]
-        if {![llength $path_ends]} break
-        foreach path_end $path_ends {
-            foreach pin [[$path_end path] pins] {
-                set cell [get_cells -quiet -of_objects $pin]
-                if {$cell eq ""} continue
-                if {![regexp {^(.*)_ASAP7_75t_L$} [get_property $cell ref_name] -> base]} continue
-                if {[regexp {^(SDF|DFF|ICG)} $base]} continue
-                replace_cell $cell ${base}_ASAP7_75t_SL
-            }
-        }
-    }
+    eco_swap_flavours $margin 2000
 }
 
 proc revision_close {round edited} {

@@ -21,23 +21,9 @@ global_route -start_incremental
 # Setup
 # ============================================================================
 
-# Every LVT cell on a path within the margin, registers and clock gates
-# aside, takes its SLVT flavour. The flavours share footprint and pins, so
-# these cells keep their wires.
-for {set round 0} {$round < 4} {incr round} {
-    set path_ends [find_timing_paths -path_delay max -scenes [get_scenes $slow_corner] \
-        -group_path_count 1000 -endpoint_path_count 1 -slack_max $closure_setup_margin]
-    if {![llength $path_ends]} break
-    foreach path_end $path_ends {
-        foreach pin [[$path_end path] pins] {
-            set cell [get_cells -quiet -of_objects $pin]
-            if {$cell eq ""} continue
-            if {![regexp {^(.*)_ASAP7_75t_L$} [get_property $cell ref_name] -> base]} continue
-            if {[regexp {^(SDF|DFF|ICG)} $base]} continue
-            replace_cell $cell ${base}_ASAP7_75t_SL
-        }
-    }
-}
+# LVT cells on paths within the margin take their SLVT flavour, which
+# leaves every wire in place.
+eco_swap_flavours $closure_setup_margin 1000
 set after_setup [eco_figures]
 
 # ============================================================================

@@ -109,6 +109,28 @@ proc eco_touched_count {changes} {
     llength [lsort -unique [concat {*}[dict values $changes]]]
 }
 
+# Every LVT cell on a path within the margin at the slow corner, registers
+# and clock gates aside, takes its SLVT flavour. The flavours share footprint
+# and pins, so these cells keep their wires. Four passes, each on the paths
+# that the last one left within the margin.
+proc eco_swap_flavours {margin path_count} {
+    global slow_corner
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set path_ends [find_timing_paths -path_delay max -scenes [get_scenes $slow_corner] \
+            -group_path_count $path_count -endpoint_path_count 1 -slack_max $margin]
+        if {![llength $path_ends]} break
+        foreach path_end $path_ends {
+            foreach pin [[$path_end path] pins] {
+                set cell [get_cells -quiet -of_objects $pin]
+                if {$cell eq ""} continue
+                if {![regexp {^(.*)_ASAP7_75t_L$} [get_property $cell ref_name] -> base]} continue
+                if {[regexp {^(SDF|DFF|ICG)} $base]} continue
+                replace_cell $cell ${base}_ASAP7_75t_SL
+            }
+        }
+    }
+}
+
 # ============================================================================
 # Connections
 # ============================================================================
@@ -273,8 +295,15 @@ proc eco_nets_to_route {before_state before_connections} {
 # rips up neighbours in its later passes. The router writes nothing back
 # before it stops, so every signal wire is then removed and the block routed
 # again from its guides, which routes it whole as the first pass did.
-proc eco_route {nets drc_report} {
+proc eco_detailed_route {drc_report} {
     global droute_end_iteration
+    detailed_route -output_drc $drc_report \
+        -droute_end_iter $droute_end_iteration \
+        -drc_report_iter_step 10 \
+        -verbose 1
+}
+
+proc eco_route {nets drc_report} {
     foreach net $nets {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
@@ -288,10 +317,7 @@ proc eco_route {nets drc_report} {
         return 0
     }
     set routes 1
-    if {[catch {detailed_route -output_drc $drc_report \
-            -droute_end_iter $droute_end_iteration \
-            -drc_report_iter_step 10 \
-            -verbose 1} message]} {
+    if {[catch {eco_detailed_route $drc_report} message]} {
         if {![string match *DRT-1231* $message]} {
             error "detailed routing of the ECO stopped: $message"
         }
@@ -301,10 +327,7 @@ proc eco_route {nets drc_report} {
                 odb::dbWire_destroy [$net getWire]
             }
         }
-        detailed_route -output_drc $drc_report \
-            -droute_end_iter $droute_end_iteration \
-            -drc_report_iter_step 10 \
-            -verbose 1
+        eco_detailed_route $drc_report
         set routes 2
     }
     set violations [drt::detailed_route_num_drvs]
