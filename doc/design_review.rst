@@ -223,3 +223,86 @@ table.
        round's report lists the cells of each kind, from which both counts
        follow.
      - ``touched_pct`` goal
+
+Review of the Macro Clock Branch
+================================
+
+The macro clock branch of the clock tree stage (each macro on a tap of its
+own through a trim cell, a driver and a pin buffer, trimmed to a lead of
+50 ps at SS) was reviewed against the requirements and the changed scripts
+alone, with measurements on copies of the tree and global-route databases of
+run 7. Detailed-route parasitics were not measured. The findings are listed
+in the next table. None was fixed in run 7, whose commit holds the branch
+as reviewed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - The lead is set at SS, but the macros' hold time is 50 ps at every
+       corner (typical view). At FF the leads after the tree are 22.7 to
+       33.5 ps, so the early clock removes about half of the hold that the
+       plan counts on, and hold repair still drives 83 and 117 of the 138
+       inputs of ``u_kp_a0`` and ``u_kp_a1`` through hold cells.
+     - high
+     - Open. A lead of about 90 ps at SS would give 50 ps at FF, and the
+       macros' input setup has 421 to 543 ps to spare. It changes the
+       clock plan, and the leads at FF are reported for that decision.
+     - ``clock.rpt`` of the tree stage
+   * - F2
+     - The lead counts from the mean of all registers, not from each
+       macro's own launching registers. Against its own registers the FF
+       lead of ``u_kp_a0`` is 3.8 ps and of ``u_kp_a1`` 5.8 ps, against 26.7
+       and 29.3 ps from the mean.
+     - high
+     - Open, as F1. Hold at the macro inputs is repaired and signed off
+       whatever the lead.
+     - sign-off timing
+   * - F3
+     - The branch leaves the tree high up, so its path is not shared with
+       the launching registers' path. On ``kp_write_data[767]`` to
+       ``u_kp_b1`` a nominal lead of 20.9 ps leaves 9.5 ps after the 5%
+       derates and 20.6 ps of reconvergence credit.
+     - medium
+     - Open. Taps nearer the launching registers would share more of the
+       path.
+     - sign-off timing
+   * - F4
+     - The trim after hold repair made ``u_kp_b1`` 38 ps later at SS, and
+       the saved tree database has hold at -0.6 ps on its inputs (+17.3 ps
+       with the branch as it was during repair).
+     - medium
+     - None in the stage. Global route repairs hold again, and did so in
+       run 7 (+5.0 ps).
+     - global-route timing report
+   * - F5
+     - The trim loop keeps its last pass, not its best, and stops at the
+       8 ps move threshold, not the 4 ps tolerance of its settings. After
+       the tree its worst miss went 78.0, 71.6, 77.5, 22.5 and 34.7 ps.
+     - medium
+     - The stage fails on a lead outside 50 +- 15 ps, so a bad last pass
+       cannot pass unseen. Keeping the best pass is open.
+     - lead check of the tree stage
+   * - F6
+     - Branch slews are not checked. Where no tap lies within reach the
+       search takes any tap, which left four driver nets of 87 to 108 um,
+       and the pin buffer's input slew at TT reaches 97.6 ps on placement
+       estimates and 106.2 ps after global route. ``BUFx6f`` on a K buffer
+       macro gives 83.7 ps at its clock pin at SS and about 56 ps at TT.
+     - medium
+     - Open. Sign-off's clock slew limit (60 ps at TT) and Liberty's
+       transition limits were read on the final layout of run 7.
+     - sign-off ``clocks`` and ``electrical``
+   * - F7
+     - The lead is set on placement estimates and checked only in the tree
+       stage. After global route every SS lead grew by 3.4 to 8.2 ps.
+     - low
+     - The leads on the final layout are read from its extraction and
+       recorded with the run.
+     - run record

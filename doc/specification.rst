@@ -50,8 +50,9 @@ Specification, section 2.1). ``ape_clock_mux`` at the root selects
 ``scan_clk`` when ``test_mode`` is 1 and ``clk`` otherwise. One tree from the
 mux output clocks all registers and the 12 macros. The block therefore has one
 functional clock and no functional transfer between clocks. The macros' clock
-pins hang on an early branch of the tree (section 8.4), and the port registers
-are balanced to the mean clock arrival, from which the port budgets count.
+pins hang on an early branch of the tree (section 8.4). The port budgets
+count from the registers' mean clock arrival; the port registers are not
+balanced apart from the rest of the tree.
 
 The two modes are given in the next table. Both are signed off.
 
@@ -526,20 +527,31 @@ must come within about 5% of the period (47 ps) before the flow goes on to
 the clock tree.
 
 The register tree is built with BUFx12 on M5 estimates, and its trunk nets
-take a non-default rule of double spacing. The macros' clock pins are taken
-off the root net before the tree is built and hung afterwards on a
-``BUFx12`` beside each macro, fed from the register tree's tap nearest the
-target arrival. Hold is repaired after the tree and at global route with
-``HB1xp67`` and ``HB2xp67`` allowed beside the buffers, under a setup guard of
-29 ps. ``HB3xp67`` and ``HB4xp67`` stay barred, since they take 98 to 125 ps at
-SS.
+take a non-default rule of double spacing in detailed routing. The closure
+stage and the revision's rounds drop the rule before they route, since a
+router opened on the routed database flags the trunk wires against the rails
+under it (Run 7: Release Build of the Base and the Revision, section 4). The macros' clock pins are taken
+off the root net before the tree is built. Once the register tree stands,
+each macro hangs on a tap of its own, a buffer net ahead of the clock gates,
+through a trim cell and a ``BUFx12`` driver beside the tap and a pin buffer
+beside the macro's clock pins. The trim cell is one of ``BUFx2``,
+``HB1xp67`` to ``HB4xp67`` and the pin buffer one of ``BUFx12``, ``BUFx6f``
+and ``BUFx4``. Each pair is timed once the branch cells are legal and fixed,
+the pair nearest the target is kept, and a branch that no pair brings within
+8 ps moves to a free tap about as far from its pins. The trim is repeated
+after hold repair. The clock stage fails on a macro whose lead at SS lies
+more than 15 ps from 50 ps. Hold is repaired after the tree and at global
+route with ``HB1xp67`` and ``HB2xp67`` allowed beside the buffers, under a
+setup guard of 29 ps; ``HB3xp67`` and ``HB4xp67`` stay barred there, since
+they take 98 to 125 ps at SS, and serve only as trim cells on the macro
+branch.
 
-As built in run 6, the mean latency is 431 ps at SS and 229 ps at FF, and
-the spread 118.8 ps and 72.4 ps. About 143 ps of the latency lies between the
-clock pin on the south edge and the root mux near the centre, and about
-87 ps in buffers that the tree builder adds to match the clock gates. The
-macros' leads at SS range from -37 to +70 ps, so the early branch holds only
-on average, and the port registers lie within 41 ps of the mean at SS. The clock-pin slew must stay within
+As built in run 6, before the branch above, the mean latency is 431 ps at
+SS and 229 ps at FF, and the spread 118.8 ps and 72.4 ps. About 143 ps of
+the latency lies between the clock pin on the south edge and the root mux
+near the centre, and about 87 ps in buffers that the tree builder adds to
+match the clock gates. The port registers lie within 41 ps of the mean at
+SS. RUN7_CLOCK_FIGURES The clock-pin slew must stay within
 60 ps at TT, and the port registers within 5% of the period (46.9 ps) of the
 mean arrival at SS and FF. The SDC sets no ``set_max_transition
 -clock_path``, so the tree's slew is bounded by Liberty's limits, which

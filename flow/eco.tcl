@@ -19,6 +19,17 @@ proc eco_open {odb spef} {
     set ::clock_tree_built 1
     read_sdc $flow_sdc
     set_propagated_clock [all_clocks]
+
+    # A router opened on a routed database checks the trunk rule's double
+    # spacing against the rails on every trunk wire, and finds about 500
+    # spacing violations on M1 and M2 that no pass removes, although the
+    # routing stage had ended clean with the same rule. The rule is dropped
+    # before an ECO, so rerouted trunk nets take the kit's own spacing.
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+        }
+    }
     if {![grt::have_routes]} {
         error "$odb holds no global routes"
     }
