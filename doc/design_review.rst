@@ -296,9 +296,10 @@ as reviewed.
        estimates and 106.2 ps after global route. ``BUFx6f`` on a K buffer
        macro gives 83.7 ps at its clock pin at SS and about 56 ps at TT.
      - medium
-     - Open. Sign-off's clock slew limit (60 ps at TT) and Liberty's
-       transition limits were read on the final layout of run 7.
-     - sign-off ``clocks`` and ``electrical``
+     - Open. On the final layout of run 7 sign-off's electrical check found
+       no pin over Liberty's 0.32 ns on any net. Its clock slew check (60 ps
+       at TT) reads the register clock pins only, not the macros'.
+     - sign-off ``electrical``
    * - F7
      - The lead is set on placement estimates and checked only in the tree
        stage. After global route every SS lead grew by 3.4 to 8.2 ps.

@@ -520,7 +520,10 @@ path 50 ps. The macro clock-to-output is 218 ps typical, 240 ps with the
 derate, and the read data reaches the set select about 190 ps after the
 register clock. The cost is 50 ps on the address and write paths into the
 macros, which run from one register over a short wire. These figures rest on
-the typical-only view and are estimates.
+the typical-only view and are estimates. Note that the lead is set at SS and
+shrinks to about half at FF, where the macros' hold time is still 50 ps, so
+hold repair still buffers many macro inputs (Ashuelot-APE Design Review,
+finding F1).
 
 Placed timing at SS, with scan flops, clock gates, OCV and uncertainty in,
 must come within about 5% of the period (47 ps) before the flow goes on to
@@ -551,7 +554,11 @@ SS and 229 ps at FF, and the spread 118.8 ps and 72.4 ps. About 143 ps of
 the latency lies between the clock pin on the south edge and the root mux
 near the centre, and about 87 ps in buffers that the tree builder adds to
 match the clock gates. The port registers lie within 41 ps of the mean at
-SS. RUN7_CLOCK_FIGURES The clock-pin slew must stay within
+SS. As built in run 7, with the branch, the macros' leads on the final
+layout are 35.8 to 57.7 ps at SS and 21.1 to 33.8 ps at FF, the register
+tree's mean latency is 441 ps at SS and 235 ps at FF, and the port
+registers lie within 44 ps of the mean at SS (Run 7: Release Build of the
+Base and the Revision, section 3). The clock-pin slew must stay within
 60 ps at TT, and the port registers within 5% of the period (46.9 ps) of the
 mean arrival at SS and FF. The SDC sets no ``set_max_transition
 -clock_path``, so the tree's slew is bounded by Liberty's limits, which

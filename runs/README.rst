@@ -26,6 +26,7 @@ Run  Commit     Stage      Cells   WNS    TNS    Hold   Overflow  DRC  Area    R
 6f   (scratch)  groute     73,352  +28.7  0      +5.0   0         --   --      closure_trials.rst
 6    21bcce6    final      74,275  +16.4  0      +1.3   0         0    10,111  clean_run.rst
 6r   ac25550    revision   74,275  +6.3   0      +1.3   0         0    10,111  clean_run.rst
+7    e3d550e    final      73,539  +20.8  0      +1.2   0         0    10,059  release_run.rst
 ===  =========  =========  ======  =====  =====  =====  ========  ===  ======  =====================
 
 Run 1a used the RTL of that commit with the refine-side units as they stood
@@ -55,3 +56,8 @@ a fresh clone with an empty build folder, at 5212c30 up to detailed routing
 and at 21bcce6 from the closure stage on, whose figures are sign-off's and
 are held in ``runs/signoff.csv``. Run 6r is the revision built in the same
 clone from run 6's final database, with its sign-off at ac25550.
+
+Run 7 is the second clean build, with the macro clock branch of trial 6f
+in the flow: a fresh clone with an empty build folder, at e3b85c5 up to
+detailed routing and at e3d550e from the closure stage on, whose figures
+are sign-off's and are held in ``runs/signoff.csv``.

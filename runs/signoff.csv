@@ -1,18 +1,18 @@
 name,figure,value
 ape,bench_segment_cycles,256
-ape,cell_area_um2,10111.1
+ape,cell_area_um2,10058.5
 ape,core_area_um2,39435.5
 ape,die_area_um2,43015
 ape,excepted_endpoints,2
 ape,exceptions,6
-ape,hold_slack_ns,0.001278
+ape,hold_slack_ns,0.001189
 ape,max_delays_ns,0.938
 ape,period_ns,0.938
-ape,power_mw,78.1036
-ape,setup_slack_ns,0.016409
+ape,power_mw,78.1152
+ape,setup_slack_ns,0.020841
 ape,synth_cells,66236
 ape,timed_endpoints,46792
-ape,wire_length_um,571134
+ape,wire_length_um,571370
 ape-eco,bench_segment_cycles,256
 ape-eco,cell_area_um2,10111.1
 ape-eco,core_area_um2,39435.5

@@ -12,7 +12,7 @@ the project's own Yosys and OpenROAD scripts. The base runs at 1,066 MHz, and a
 
 <img src="doc/ape_layout.png" width="300" alt="routed ape: key-plane macros in the south-west, K buffer at the north-east">
 
-The picture shows the routed block of run 6, 170 x 253 um, with the eight
+The picture shows the routed block of run 7, 170 x 253 um, with the eight
 key-plane macros in the south-west, the four K buffer macros at the
 north-east corner, the routing and the placement density over the core. It
 is made by `make readme-picture PICTURE_STAGE=final` (flow/image.tcl).
@@ -20,53 +20,49 @@ is made by `make readme-picture PICTURE_STAGE=final` (flow/image.tcl).
 ## Status
 
 The base (`ape`, 1,066 MHz) is **signed off**: `signoff run signoff/ape.toml`
-ends `SIGNOFF PASS ape: 29 passed` on run 6, and the project's own checks pass.
-Run 6 is a clean build, a fresh clone with an empty build folder. It was
-made at commit 5212c30 up to detailed routing, where its closure stage
-stopped on a router error; the clone was then moved to commit 21bcce6, which
-changes only the closure and ECO scripts and the revision's files, and the
-same `make signoff` went on from the closure stage, every earlier stage
-having the same input hashes. The figures below come from that run. A single
-`make signoff` from a clean checkout at one commit has not yet been run.
+ends `SIGNOFF PASS ape: 29 passed` on run 7, and the project's own checks
+pass. Run 7 is a clean build, a fresh clone with an empty build folder. It
+was made at commit e3b85c5 up to detailed routing, where its closure stage
+failed on the ECO route; the clone was then moved to commit e3d550e, which
+changes only the ECO procs and documents, and the targets of `make signoff`
+went on from the closure stage, every earlier stage having the same input
+hashes. The figures below come from that run. A single `make signoff` from a
+clean checkout at one commit has not yet been run, so release 1.0 is not
+named.
 
 The 1,100 MHz revision (`ape-eco`, 0.909 ns) is built by make from the base's
-final database and is also **signed off** in run 6:
-`signoff run signoff/ape_eco.toml` ends `SIGNOFF PASS ape-eco: 29 passed` on
-the final layout, with equivalence to the base's final netlist and the frozen
-logic, pins, outline, M8 and M9 unchanged. Both rounds found nothing to
-repair, since the base already meets setup at 0.909 ns by +6.3 ps and hold by
-+1.3 ps, so the revision is the base's layout signed off at 0.909 ns with 0 of
-74,275 cells touched. Its first two sign-off attempts failed on the
-configuration (section 7 of the run's record); the sign-off of the final
-layout and of round 1 ran at commit ac25550, and the run's summary of both
-sign-offs and all the project's checks reads `SUMMARY PASS`. Release 1.0 is
-not named, since neither revision has yet come from one `make signoff` at one
-commit, although `signoff run --release` passed on both configurations of
-run 6 (30 checks each).
+final database. In run 7 both rounds found nothing to repair (setup +11.8 ps
+and hold +2.1 ps at 0.909 ns by the rounds' own extraction, 0 of 73,539
+cells touched); its sign-off in run 7 had not ended at this commit. The
+revision of run 6's base signed off PASS in run 6r.
 
 The RTL is frozen at the sources of commit ba9b368 (Design Specification,
 section 9.3), and the outline at freeze is a locked goal of the sign-off.
 
-The targets of the specification against the measured figures of run 6 are
+The RTL is frozen at the sources of commit ba9b368 (Design Specification,
+section 9.3), and the outline at freeze is a locked goal of the sign-off.
+
+The targets of the specification against the measured figures of run 7 are
 given in the next table (sign-off's figures over both modes and all corners
 unless named).
 
-| Target | Specification | Base, run 6 |
+| Target | Specification | Base, run 7 |
 |---|---|---|
-| Core clock | 0.938 ns (1,066 MHz) at SS, 5% OCV | setup +16.4 ps |
-| Hold | 8 ps uncertainty, every corner | +1.3 ps at FF |
-| Revision clock | 0.909 ns by timing ECO, at most 5% of instances | revision: setup +6.3 ps and hold +1.3 ps at 0.909 ns, 0 cells touched (0%), `VDD` drop 2.08%, 80.4 mW |
-| Clock tree | clock-pin slew at most 60 ps at TT | 40.6 ps; latency 410 ps, skew 111.5 ps |
-| Port registers | within 5% of the period of the mean arrival | 39.6 ps at SS, 32.3 ps at FF (limit 46.9 ps) |
+| Core clock | 0.938 ns (1,066 MHz) at SS, 5% OCV | setup +20.8 ps |
+| Hold | 8 ps uncertainty, every corner | +1.2 ps at FF |
+| Revision clock | 0.909 ns by timing ECO, at most 5% of instances | run 7 rounds: setup +11.8 ps and hold +2.1 ps at 0.909 ns (flow's extraction), 0 cells touched; sign-off pending |
+| Clock tree | clock-pin slew at most 60 ps at TT | 40.7 ps; latency 411 ps, skew 110.6 ps |
+| Macro clock lead | 50 ps ahead of the registers' mean at SS | 35.8 to 57.7 ps at SS, 21.1 to 33.8 ps at FF (flow's own extraction) |
+| Port registers | within 5% of the period of the mean arrival | 40.8 ps at SS, 25.1 ps at FF (limit 46.9 ps) |
 | Throughput | 256 cycles a segment | `FIGURE segment_cycles 256` |
-| Size | about 50,000 placed cells, 12 macros | 74,275 placed cells, 12 macros |
+| Size | about 50,000 placed cells, 12 macros | 73,539 placed cells, 12 macros |
 | SLVT share | at most 35% (base under 20%) | 0.2% |
 | Starting utilisation | 53% | 52.4% |
 | Outline | about 3:2, long edges west and east | core 161.568 x 244.080 um, die 170.208 x 252.720 um |
 | Static IR drop | under 3% a rail at SS | `VDD` 2.02% (12.7 mV), `VSS` 1.74% (11.0 mV) |
 | Power at the workload | reported | 78.1 mW, 48.1 mW of it in the macros |
 | Routing | signals on M1 to M7, no violation, no short | 0 violations, 0 shorts, 0 opens |
-| DRC and LVS | no error beyond a stock block's | DRC 0 errors (73,011 stock-rule markers not judged); LVS clean |
+| DRC and LVS | no error beyond a stock block's | DRC 0 errors (73,130 stock-rule markers not judged); LVS clean |
 | Function | testbench, gate-level simulation, equivalence | 10 of 10 runs on RTL and both netlists; final netlist equal to the synthesised one and to the RTL |
 | Coverage | 90% of lines and branches | 100% and 100% |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 |
@@ -79,16 +75,23 @@ table of runs in `runs/README.rst`.
 
 `signoff/pending` is empty. Known weaknesses:
 
-- The macros' clock leads range from -37 to +70 ps against the planned
-  +50 ps, and the port registers lie up to 41 ps from the mean (15 ps was
-  asked for). A rebuilt macro branch met the plan on all twelve macros at the
-  tree and at global route in a scratch trial but is not in the flow.
-- The mean clock latency is 431 ps at SS, 143 ps of it from the clock pin to
+- Neither revision has come from one `make signoff` at one commit, so
+  release 1.0 is not named.
+- The macro clock branch meets its 50 ps lead at SS, but the leads at FF are
+  about half as large while the macros' hold time is 50 ps at every corner,
+  the lead counts from the mean of all registers rather than from each
+  macro's own, and the branch's slews and its lead after routing are not
+  checked by the flow (Design Review, findings F1 to F7).
+- The port registers lie up to 44 ps from the mean at SS (15 ps was asked
+  for); no step balances them.
+- The mean clock latency is 441 ps at SS, 143 ps of it from the clock pin to
   the root mux; a tree with larger gates and root buffer was slower.
-- An ECO that adds cells on the routed database can stop the detailed router
-  with DRT-1231 on untouched pins. The stage then routes the whole block
-  again from its guides, which has not yet been run.
-- Placed cells are 149% of the planned 50,000.
+- A router opened on the routed database flags the trunk rule's spacing to
+  the rails, so the ECO stages drop the rule before routing. The fallback
+  after DRT-1231 (every signal wire removed, the block routed again from its
+  guides) ran once in run 7, before that fix, and ended with 486
+  violations; it has not been run since.
+- Placed cells are 147% of the planned 50,000.
 - Two mutants survive; no port can tell either from the design, as argued in
   the trial records, and neither module is taken out of the draw.
 - The interface does not check burst length: an AXI4 read answered with more
