@@ -26,7 +26,7 @@ Run  Commit     Stage      Cells   WNS    TNS    Hold   Overflow  DRC  Area    R
 6f   (scratch)  groute     73,352  +28.7  0      +5.0   0         --   --      closure_trials.rst
 6    21bcce6    final      74,275  +16.4  0      +1.3   0         0    10,111  clean_run.rst
 6r   ac25550    revision   74,275  +6.3   0      +1.3   0         0    10,111  clean_run.rst
-7    e3d550e    final      73,539  +20.8  0      +1.2   0         0    10,059  release_run.rst
+7    e3d550e    final      73,539  +20.8  0      +1.2   0         0    10,059  branch_run.rst
 ===  =========  =========  ======  =====  =====  =====  ========  ===  ======  =====================
 
 Run 1a used the RTL of that commit with the refine-side units as they stood

@@ -1,6 +1,6 @@
-=================================================
-Run 7: Release Build of the Base and the Revision
-=================================================
+==============================================
+Run 7: Clean Build with the Macro Clock Branch
+==============================================
 
 1 Run
 =====
