@@ -162,22 +162,22 @@ workload is reported by the sign-off run of each revision.
 9 Figures
 =========
 
-The figures in the next table are sign-off's, from run 7 for the base and
-run 6 for the revision, whose layout and clock tree were run 6's base,
-timed at 0.909 ns.
+The figures in the next table are sign-off's, from run 7 of each revision.
+In run 7 the revision's rounds touched no cell, so its layout and clock tree
+are the base's, timed at 0.909 ns.
 
 ==========================================  ==============  ==============
 Figure                                      Base            Revision
 ==========================================  ==============  ==============
 period of ``clk``                           0.938 ns        0.909 ns
-mean register clock arrival at SS           411 ps          403 ps
-mean register clock arrival at TT           310 ps          302 ps
-mean register clock arrival at FF           253 ps          246 ps
-clock skew (largest, either mode)           110.6 ps        111.5 ps
-port registers from the mean, SS / FF       40.8 / 25.1 ps  39.6 / 32.3 ps
-setup slack at SS                           +20.8 ps        +6.3 ps
-hold slack at FF                            +1.2 ps         +1.3 ps
-static drop, ``VDD`` / ``VSS`` at SS        2.02% / 1.74%   2.08% / 1.80%
+mean register clock arrival at SS           411 ps          411 ps
+mean register clock arrival at TT           310 ps          310 ps
+mean register clock arrival at FF           253 ps          253 ps
+clock skew (largest, either mode)           110.6 ps        110.6 ps
+port registers from the mean, SS / FF       40.8 / 25.1 ps  40.8 / 25.1 ps
+setup slack at SS                           +20.8 ps        +10.7 ps
+hold slack at FF                            +1.2 ps         +1.2 ps
+static drop, ``VDD`` / ``VSS`` at SS        2.02% / 1.74%   2.08% / 1.79%
 power at the workload, all / macros         78.1 / 48.1 mW  80.4 / 49.5 mW
 ==========================================  ==============  ==============
 

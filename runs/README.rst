@@ -27,6 +27,7 @@ Run  Commit     Stage      Cells   WNS    TNS    Hold   Overflow  DRC  Area    R
 6    21bcce6    final      74,275  +16.4  0      +1.3   0         0    10,111  clean_run.rst
 6r   ac25550    revision   74,275  +6.3   0      +1.3   0         0    10,111  clean_run.rst
 7    e3d550e    final      73,539  +20.8  0      +1.2   0         0    10,059  branch_run.rst
+7r   e3d550e    revision   73,539  +10.7  0      +1.2   0         0    10,059  branch_run.rst
 ===  =========  =========  ======  =====  =====  =====  ========  ===  ======  =====================
 
 Run 1a used the RTL of that commit with the refine-side units as they stood
@@ -60,4 +61,5 @@ clone from run 6's final database, with its sign-off at ac25550.
 Run 7 is the second clean build, with the macro clock branch of trial 6f
 in the flow: a fresh clone with an empty build folder, at e3b85c5 up to
 detailed routing and at e3d550e from the closure stage on, whose figures
-are sign-off's and are held in ``runs/signoff.csv``.
+are sign-off's and are held in ``runs/signoff.csv``. Run 7r is the revision
+built in the same clone from run 7's final database at e3d550e.

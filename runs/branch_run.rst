@@ -195,8 +195,25 @@ Round 1 started from the base's final database with the constraints at
 
 No path lay within the 3 ps setup margin and no hold below 0.5 ps, so the
 round swapped, sized and routed nothing, and round 2 likewise. The
-revision's layout is the base's, refilled. Its sign-off had not ended at the
-commit of this record.
+revision's layout is the base's, refilled. ``make signoff-eco`` then ended::
+
+    SIGNOFF PASS ape-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ape-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+for the final layout and for round 1. On the final layout ``frozen`` reports
+0 changes of logic, pins, outline, M8 and M9 and 0 cells added, removed,
+resized or moved, and ``touched_pct`` is 0. Setup is +10.7 ps at 0.909 ns,
+hold +1.2 ps, the drop 2.08% for ``VDD`` and 1.79% for ``VSS``, and the
+power 80.4 mW. The project's checks passed on the revision too, and the
+run's summary (``build/signoff/summary.txt``) read ``SUMMARY PASS`` on all 13
+rows. The hand-off views of both revisions were built by make under
+``build/ape/views/`` and ``build/ape_eco/views/``.
+
+``signoff run --release`` was then run on the same build for each
+configuration, each beside one of the other sign-off runs. Both passed::
+
+    SIGNOFF PASS ape: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS ape-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 7 Not in This Run
 =================
@@ -205,6 +222,6 @@ A step that brings the port registers within 15 ps of the mean is not in
 the flow, and the macro branch's lead is not trimmed or checked after the
 tree stage (design review findings F1 to F7). DRC covered sign-off's default
 windows. The whole-block route after DRT-1231 ran only at e3b85c5, where it
-failed; it has not been run since the trunk rule is dropped. ``signoff run
---release`` and a single ``make signoff`` at one commit were not part of
-this run.
+failed; it has not been run since the trunk rule is dropped. The run spans
+two commits, so it is not the single ``make signoff`` at one commit that a
+release needs.

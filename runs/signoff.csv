@@ -14,17 +14,17 @@ ape,synth_cells,66236
 ape,timed_endpoints,46792
 ape,wire_length_um,571370
 ape-eco,bench_segment_cycles,256
-ape-eco,cell_area_um2,10111.1
+ape-eco,cell_area_um2,10058.5
 ape-eco,core_area_um2,39435.5
 ape-eco,die_area_um2,43015
 ape-eco,excepted_endpoints,2
 ape-eco,exceptions,6
-ape-eco,hold_slack_ns,0.001278
+ape-eco,hold_slack_ns,0.001189
 ape-eco,max_delays_ns,0.909
 ape-eco,period_ns,0.909
-ape-eco,power_mw,80.434
-ape-eco,setup_slack_ns,0.006259
-ape-eco,synth_cells,74275
+ape-eco,power_mw,80.4459
+ape-eco,setup_slack_ns,0.010691
+ape-eco,synth_cells,73539
 ape-eco,timed_endpoints,46792
 ape-eco,touched_pct,0
-ape-eco,wire_length_um,571134
+ape-eco,wire_length_um,571370

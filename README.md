@@ -31,10 +31,16 @@ clean checkout at one commit has not yet been run, so release 1.0 is not
 named.
 
 The 1,100 MHz revision (`ape-eco`, 0.909 ns) is built by make from the base's
-final database. In run 7 both rounds found nothing to repair (setup +11.8 ps
-and hold +2.1 ps at 0.909 ns by the rounds' own extraction, 0 of 73,539
-cells touched); its sign-off in run 7 had not ended at this commit. The
-revision of run 6's base signed off PASS in run 6r.
+final database and is also **signed off** in run 7:
+`signoff run signoff/ape_eco.toml` ends `SIGNOFF PASS ape-eco: 29 passed` on
+the final layout, with equivalence to the base's final netlist and the frozen
+logic, pins, outline, M8 and M9 unchanged. Both rounds found nothing to
+repair, since the base already meets setup at 0.909 ns by +10.7 ps and hold
+by +1.2 ps, so the revision is the base's layout signed off at 0.909 ns with 0
+of 73,539 cells touched. Round 1's own sign-off ends `SIGNOFF PASS ape-eco:
+30 passed`, and the run's summary of both sign-offs and all the project's
+checks reads `SUMMARY PASS`. `signoff run --release` passed on both
+configurations of run 7 (30 checks each).
 
 The RTL is frozen at the sources of commit ba9b368 (Design Specification,
 section 9.3), and the outline at freeze is a locked goal of the sign-off.
@@ -50,7 +56,7 @@ unless named).
 |---|---|---|
 | Core clock | 0.938 ns (1,066 MHz) at SS, 5% OCV | setup +20.8 ps |
 | Hold | 8 ps uncertainty, every corner | +1.2 ps at FF |
-| Revision clock | 0.909 ns by timing ECO, at most 5% of instances | run 7 rounds: setup +11.8 ps and hold +2.1 ps at 0.909 ns (flow's extraction), 0 cells touched; sign-off pending |
+| Revision clock | 0.909 ns by timing ECO, at most 5% of instances | revision: setup +10.7 ps and hold +1.2 ps at 0.909 ns, 0 cells touched (0%), `VDD` drop 2.08%, 80.4 mW |
 | Clock tree | clock-pin slew at most 60 ps at TT | 40.7 ps; latency 411 ps, skew 110.6 ps |
 | Macro clock lead | 50 ps ahead of the registers' mean at SS | 35.8 to 57.7 ps at SS, 21.1 to 33.8 ps at FF (flow's own extraction) |
 | Port registers | within 5% of the period of the mean arrival | 40.8 ps at SS, 25.1 ps at FF (limit 46.9 ps) |
