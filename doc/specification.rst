@@ -285,14 +285,14 @@ synthesis of the frozen RTL (section 9.3), whose standard cells take
 38,997 um2. The width is snapped up to the 0.432 um site and M5 grid and the
 height to the 2.16 um grid of two rows, so the starting utilisation is 52.4%.
 
-==================  ======================  ==========
-Item                Size                    Area
-==================  ======================  ==========
-Core                161.568 x 244.080 um    39,436 um2
-Die                 170.208 x 252.720 um    43,015 um2
+==================  ================================  ==========
+Item                Size                              Area
+==================  ================================  ==========
+Core                161.568 x 244.080 um              39,436 um2
+Die                 170.208 x 252.720 um              43,015 um2
 Core to die edge    4.320 um on every side
 Aspect (core)       1.51, long edges west and east
-==================  ======================  ==========
+==================  ================================  ==========
 
 Both areas are held by the sign-off configuration as goals (``core_area_um2``
 and ``die_area_um2``), so a change of outline fails sign-off.

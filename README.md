@@ -45,9 +45,6 @@ configurations of run 7 (30 checks each).
 The RTL is frozen at the sources of commit ba9b368 (Design Specification,
 section 9.3), and the outline at freeze is a locked goal of the sign-off.
 
-The RTL is frozen at the sources of commit ba9b368 (Design Specification,
-section 9.3), and the outline at freeze is a locked goal of the sign-off.
-
 The targets of the specification against the measured figures of run 7 are
 given in the next table (sign-off's figures over both modes and all corners
 unless named).
@@ -58,7 +55,7 @@ unless named).
 | Hold | 8 ps uncertainty, every corner | +1.2 ps at FF |
 | Revision clock | 0.909 ns by timing ECO, at most 5% of instances | revision: setup +10.7 ps and hold +1.2 ps at 0.909 ns, 0 cells touched (0%), `VDD` drop 2.08%, 80.4 mW |
 | Clock tree | clock-pin slew at most 60 ps at TT | 40.7 ps; latency 411 ps, skew 110.6 ps |
-| Macro clock lead | 50 ps ahead of the registers' mean at SS | 35.8 to 57.7 ps at SS, 21.1 to 33.8 ps at FF (flow's own extraction) |
+| Macro clock lead | 50 ps ahead of the registers' mean at SS | 35.8 to 57.7 ps at SS, 21.1 to 33.8 ps at FF (probe script on the final layout's SPEF, not sign-off's) |
 | Port registers | within 5% of the period of the mean arrival | 40.8 ps at SS, 25.1 ps at FF (limit 46.9 ps) |
 | Throughput | 256 cycles a segment | `FIGURE segment_cycles 256` |
 | Size | about 50,000 placed cells, 12 macros | 73,539 placed cells, 12 macros |
@@ -90,8 +87,9 @@ table of runs in `runs/README.rst`.
   checked by the flow (Design Review, findings F1 to F7).
 - The port registers lie up to 44 ps from the mean at SS (15 ps was asked
   for); no step balances them.
-- The mean clock latency is 441 ps at SS, 143 ps of it from the clock pin to
-  the root mux; a tree with larger gates and root buffer was slower.
+- The mean clock latency is 441 ps at SS in run 7. In trial 6a about 143 ps
+  of it lay between the clock pin and the root mux; a tree with larger gates
+  and root buffer was slower.
 - A router opened on the routed database flags the trunk rule's spacing to
   the rails, so the ECO stages drop the rule before routing. The fallback
   after DRT-1231 (every signal wire removed, the block routed again from its
