@@ -152,7 +152,7 @@ rails). The chip must feed each rail from bumps on these straps at a pitch of
 40 um or less, with ``VSS`` offset from ``VDD`` by half a pitch in both axes,
 as the block's drop was computed with that pattern. The block's static drop is signed off at
 SS (0.63 V) with supply fed at bumps of that pitch, under 3% per rail (2.02%
-for ``VDD`` and 1.74% for ``VSS`` in run 7). A grid between the bumps and the
+for ``VDD`` and 1.74% for ``VSS`` in run 8). A grid between the bumps and the
 block's pins adds its drop to the block's.
 
 The block uses all layers from M1 to M9 across its outline, with signals on M1
@@ -162,23 +162,24 @@ workload is reported by the sign-off run of each revision.
 9 Figures
 =========
 
-The figures in the next table are sign-off's, from run 7 of each revision.
-In run 7 the revision's rounds touched no cell, so its layout and clock tree
-are the base's, timed at 0.909 ns.
+The figures in the next table are sign-off's, from run 8 of each revision,
+the release build of commit b979898. In run 8 the revision's rounds touched
+no cell, so its layout and clock tree are the base's, timed at 0.909 ns.
 
 ==========================================  ==============  ==============
 Figure                                      Base            Revision
 ==========================================  ==============  ==============
 period of ``clk``                           0.938 ns        0.909 ns
-mean register clock arrival at SS           411 ps          411 ps
-mean register clock arrival at TT           310 ps          310 ps
+mean register clock arrival at SS           410 ps          410 ps
+mean register clock arrival at TT           309 ps          309 ps
 mean register clock arrival at FF           253 ps          253 ps
-clock skew (largest, either mode)           110.6 ps        110.6 ps
-port registers from the mean, SS / FF       40.8 / 25.1 ps  40.8 / 25.1 ps
-setup slack at SS                           +20.8 ps        +10.7 ps
-hold slack at FF                            +1.2 ps         +1.2 ps
+clock skew (largest, either mode)           116.4 ps        116.4 ps
+port registers from the mean, SS / FF       40.8 / 32.9 ps  40.8 / 32.9 ps
+limit on the port registers                 46.9 ps         45.5 ps
+setup slack at SS                           +29.7 ps        +19.6 ps
+hold slack at FF                            +0.6 ps         +0.6 ps
 static drop, ``VDD`` / ``VSS`` at SS        2.02% / 1.74%   2.08% / 1.79%
-power at the workload, all / macros         78.1 / 48.1 mW  80.4 / 49.5 mW
+power at the workload, all / macros         78.1 / 48.1 mW  80.5 / 49.5 mW
 ==========================================  ==============  ==============
 
 The arrivals include the clock port's driving cell. The partners' registers

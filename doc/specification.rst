@@ -557,8 +557,12 @@ match the clock gates. The port registers lie within 41 ps of the mean at
 SS. As built in run 7, with the branch, the macros' leads on the final
 layout are 35.8 to 57.7 ps at SS and 21.1 to 33.8 ps at FF, the register
 tree's mean latency is 441 ps at SS and 235 ps at FF, and the port
-registers lie within 44 ps of the mean at SS (Run 7: Release Build of the
-Base and the Revision, section 3). The clock-pin slew must stay within
+registers lie within 44 ps of the mean at SS (Run 7: Clean Build with the
+Macro Clock Branch, section 3). In run 8, the release build of the same
+flow, the leads are 36.8 to 57.2 ps at SS and 21.7 to 33.5 ps at FF, the
+mean latency 440 ps at SS and 235 ps at FF, and the port registers lie
+from -43.9 to +41.8 ps of the mean at SS (Run 8: Release Build at One
+Commit, section 3). The clock-pin slew must stay within
 60 ps at TT, and the port registers within 5% of the period (46.9 ps) of the
 mean arrival at SS and FF. The SDC sets no ``set_max_transition
 -clock_path``, so the tree's slew is bounded by Liberty's limits, which

@@ -28,6 +28,13 @@ Run  Commit     Stage      Cells   WNS    TNS    Hold   Overflow  DRC  Area    R
 6r   ac25550    revision   74,275  +6.3   0      +1.3   0         0    10,111  clean_run.rst
 7    e3d550e    final      73,539  +20.8  0      +1.2   0         0    10,059  branch_run.rst
 7r   e3d550e    revision   73,539  +10.7  0      +1.2   0         0    10,059  branch_run.rst
+8a   (scratch)  cts        72,988  +6.1   0      -3.7   --        --   --      port_trials.rst
+8b   (scratch)  cts        73,109  +6.5   0      -10.9  --        --   --      port_trials.rst
+8c   (scratch)  cts        73,089  +9.1   0      -8.8   --        --   --      port_trials.rst
+8d   (scratch)  cts        72,938  +16.6  0      -3.4   --        --   --      port_trials.rst
+8e   (scratch)  cts        72,962  -2.2   -2.2   -4.5   --        --   --      port_trials.rst
+8    b979898    final      73,580  +29.7  0      +0.6   0         0    10,061  release_run.rst
+8r   b979898    revision   73,580  +19.6  0      +0.6   0         0    10,061  release_run.rst
 ===  =========  =========  ======  =====  =====  =====  ========  ===  ======  =====================
 
 Run 1a used the RTL of that commit with the refine-side units as they stood
@@ -63,3 +70,10 @@ in the flow: a fresh clone with an empty build folder, at e3b85c5 up to
 detailed routing and at e3d550e from the closure stage on, whose figures
 are sign-off's and are held in ``runs/signoff.csv``. Run 7r is the revision
 built in the same clone from run 7's final database at e3d550e.
+
+Trials 8a to 8e ran the tree stage on copies of run 7's placed database in
+scratch folders, each with one added step, and their figures are the
+stage's own reports. Run 8 is the release build: one ``make signoff`` from a
+fresh clone of b979898 with an empty build folder, which built and signed
+off the base and the revision; its figures are sign-off's and are held in
+``runs/signoff.csv``.

@@ -12,63 +12,69 @@ the project's own Yosys and OpenROAD scripts. The base runs at 1,066 MHz, and a
 
 <img src="doc/ape_layout.png" width="300" alt="routed ape: key-plane macros in the south-west, K buffer at the north-east">
 
-The picture shows the routed block of run 7, 170 x 253 um, with the eight
+The picture shows the routed block of run 8, 170 x 253 um, with the eight
 key-plane macros in the south-west, the four K buffer macros at the
 north-east corner, the routing and the placement density over the core. It
 is made by `make readme-picture PICTURE_STAGE=final` (flow/image.tcl).
 
 ## Status
 
-The base (`ape`, 1,066 MHz) is **signed off**: `signoff run signoff/ape.toml`
-ends `SIGNOFF PASS ape: 29 passed` on run 7, and the project's own checks
-pass. Run 7 is a clean build, a fresh clone with an empty build folder. It
-was made at commit e3b85c5 up to detailed routing, where its closure stage
-failed on the ECO route; the clone was then moved to commit e3d550e, which
-changes only the ECO procs and documents, and the targets of `make signoff`
-went on from the closure stage, every earlier stage having the same input
-hashes. The figures below come from that run. A single `make signoff` from a
-clean checkout at one commit has not yet been run, so release 1.0 is not
-named.
+**Release 1.0 is commit b979898.** Its figures come from run 8: one
+`make signoff` from a fresh clone of b979898 into an empty build folder,
+which built the base and the revision from synthesis to their hand-off
+views and signed off both. The README and the records of run 8 were
+written after it and change no file that make or the sign-off reads, apart
+from `runs/signoff.csv`, which holds the figures that run 8 recorded and
+against which later sign-off runs compare.
+
+The base (`ape`, 1,066 MHz) is **signed off**: `signoff run signoff/ape.toml
+--record` ends `SIGNOFF PASS ape: 29 passed` on run 8, and the project's own
+checks pass.
 
 The 1,100 MHz revision (`ape-eco`, 0.909 ns) is built by make from the base's
-final database and is also **signed off** in run 7:
-`signoff run signoff/ape_eco.toml` ends `SIGNOFF PASS ape-eco: 29 passed` on
-the final layout, with equivalence to the base's final netlist and the frozen
+final database and is also **signed off** in run 8: `signoff run
+signoff/ape_eco.toml --record` ends `SIGNOFF PASS ape-eco: 29 passed` on the
+final layout, with equivalence to the base's final netlist and the frozen
 logic, pins, outline, M8 and M9 unchanged. Both rounds found nothing to
-repair, since the base already meets setup at 0.909 ns by +10.7 ps and hold
-by +1.2 ps, so the revision is the base's layout signed off at 0.909 ns with 0
-of 73,539 cells touched. Round 1's own sign-off ends `SIGNOFF PASS ape-eco:
-30 passed`, and the run's summary of both sign-offs and all the project's
-checks reads `SUMMARY PASS`. `signoff run --release` passed on both
-configurations of run 7 (30 checks each).
+repair, since the base already meets setup at 0.909 ns by +19.6 ps and hold by
++0.6 ps, so the revision is the base's layout signed off at 0.909 ns with 0 of
+73,580 cells touched. Round 1's own sign-off ends `SIGNOFF PASS ape-eco: 30
+passed`, and the run's summary of both sign-offs and all the project's checks
+reads `SUMMARY PASS`. `signoff run --release` on the same build passed on both
+configurations (30 checks each).
+
+Run 8 is not bit-identical to run 7, the earlier clean build of the same
+flow: the placement's last step mirrored two cells differently, and the
+later stages followed. Its setup slack is larger (+29.7 ps against +20.8 ps)
+and its hold slack smaller (+0.6 ps against +1.2 ps at FF).
 
 The RTL is frozen at the sources of commit ba9b368 (Design Specification,
 section 9.3), and the outline at freeze is a locked goal of the sign-off.
 
-The targets of the specification against the measured figures of run 7 are
-given in the next table (sign-off's figures over both modes and all corners
-unless named).
+The targets of the specification against the measured figures of run 8
+(commit b979898) are given in the next table: sign-off's figures over both
+modes and all corners unless named.
 
-| Target | Specification | Base, run 7 |
-|---|---|---|
-| Core clock | 0.938 ns (1,066 MHz) at SS, 5% OCV | setup +20.8 ps |
-| Hold | 8 ps uncertainty, every corner | +1.2 ps at FF |
-| Revision clock | 0.909 ns by timing ECO, at most 5% of instances | revision: setup +10.7 ps and hold +1.2 ps at 0.909 ns, 0 cells touched (0%), `VDD` drop 2.08%, 80.4 mW |
-| Clock tree | clock-pin slew at most 60 ps at TT | 40.7 ps; latency 411 ps, skew 110.6 ps |
-| Macro clock lead | 50 ps ahead of the registers' mean at SS | 35.8 to 57.7 ps at SS, 21.1 to 33.8 ps at FF (probe script on the final layout's SPEF, not sign-off's) |
-| Port registers | within 5% of the period of the mean arrival | 40.8 ps at SS, 25.1 ps at FF (limit 46.9 ps) |
-| Throughput | 256 cycles a segment | `FIGURE segment_cycles 256` |
-| Size | about 50,000 placed cells, 12 macros | 73,539 placed cells, 12 macros |
-| SLVT share | at most 35% (base under 20%) | 0.2% |
-| Starting utilisation | 53% | 52.4% |
-| Outline | about 3:2, long edges west and east | core 161.568 x 244.080 um, die 170.208 x 252.720 um |
-| Static IR drop | under 3% a rail at SS | `VDD` 2.02% (12.7 mV), `VSS` 1.74% (11.0 mV) |
-| Power at the workload | reported | 78.1 mW, 48.1 mW of it in the macros |
-| Routing | signals on M1 to M7, no violation, no short | 0 violations, 0 shorts, 0 opens |
-| DRC and LVS | no error beyond a stock block's | DRC 0 errors (73,130 stock-rule markers not judged); LVS clean |
-| Function | testbench, gate-level simulation, equivalence | 10 of 10 runs on RTL and both netlists; final netlist equal to the synthesised one and to the RTL |
-| Coverage | 90% of lines and branches | 100% and 100% |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 |
+| Target | Specification | Base, run 8 | Revision, run 8 |
+|---|---|---|---|
+| Core clock | 0.938 ns (1,066 MHz) at SS, 5% OCV; 0.909 ns (1,100 MHz) for the revision | setup +29.7 ps | setup +19.6 ps at 0.909 ns |
+| Hold | 8 ps uncertainty, every corner | +0.6 ps at FF | +0.6 ps at FF |
+| Timing ECO | at most 5% of instances touched, SLVT at most 35% | -- | 0 of 73,580 cells touched (0%) |
+| Clock tree | clock-pin slew at most 60 ps at TT | 44.5 ps; latency 410 ps, skew 116.4 ps | the base's tree |
+| Macro clock lead | 50 ps ahead of the registers' mean at SS | 36.8 to 57.2 ps at SS, 21.7 to 33.5 ps at FF (probe script on the final layout's SPEF, not sign-off's) | the base's tree |
+| Port registers | within 5% of the period of the mean arrival | 40.8 ps at SS, 32.9 ps at FF (limit 46.9 ps) | 40.8 ps at SS, 32.9 ps at FF (limit 45.5 ps) |
+| Throughput | 256 cycles a segment | `FIGURE segment_cycles 256` | the same netlist |
+| Size | about 50,000 placed cells, 12 macros | 73,580 placed cells, 12 macros | 73,580 placed cells, 12 macros |
+| SLVT share | at most 35% (base under 20%) | 0.2% | 0.2% |
+| Starting utilisation | 53% | 52.4% | -- |
+| Outline | about 3:2, long edges west and east | core 161.568 x 244.080 um, die 170.208 x 252.720 um | frozen: the same |
+| Static IR drop | under 3% a rail at SS | `VDD` 2.02% (12.7 mV), `VSS` 1.74% (11.0 mV) | `VDD` 2.08% (13.1 mV), `VSS` 1.79% |
+| Power at the workload | reported | 78.1 mW, 48.1 mW of it in the macros | 80.5 mW, 49.5 mW of it in the macros |
+| Routing | signals on M1 to M7, no violation, no short | 0 violations, 0 shorts, 0 opens | 0 violations, 0 shorts, 0 opens |
+| DRC and LVS | no error beyond a stock block's | DRC 0 errors (73,107 stock-rule markers not judged); LVS clean | DRC 0 errors (73,107 stock-rule markers not judged); LVS clean |
+| Function | testbench, gate-level simulation, equivalence | 10 of 10 runs on RTL and both netlists; final netlist equal to the synthesised one and to the RTL | final netlist equal to the base's |
+| Coverage | 90% of lines and branches | 100% and 100% | -- |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | -- |
 
 The IR-drop, power and macro timing figures rest on the macros' placeholder
 views and are estimates. The run and its records are in `runs/`, with the
@@ -78,23 +84,30 @@ table of runs in `runs/README.rst`.
 
 `signoff/pending` is empty. Known weaknesses:
 
-- Neither revision has come from one `make signoff` at one commit, so
-  release 1.0 is not named.
+- Hold at FF passes by +0.6 ps on the base, the thinnest margin of the
+  sign-off; the closure stage repairs hold only below 0.5 ps.
+- A rebuild of the same commit is not bit-identical: the placement's last
+  step (`optimize_mirroring`) mirrored 21,044 cells in run 8 and 21,042 in
+  run 7 from the same inputs at 8 threads, and the later stages followed
+  (Run 8: Release Build at One Commit, section 2).
 - The macro clock branch meets its 50 ps lead at SS, but the leads at FF are
   about half as large while the macros' hold time is 50 ps at every corner,
   the lead counts from the mean of all registers rather than from each
   macro's own, and the branch's slews and its lead after routing are not
   checked by the flow (Design Review, findings F1 to F7).
-- The port registers lie up to 44 ps from the mean at SS (15 ps was asked
-  for); no step balances them.
-- The mean clock latency is 441 ps at SS in run 7. In trial 6a about 143 ps
+- The port registers lie from -43.9 to +41.8 ps of the mean at SS on run
+  8's final layout, 620 of 1,988 over 15 ps (15 ps was asked for); no step
+  in the flow balances them. Five trials of such a step at the tree stage
+  did not bring them all within 15 ps, and the best of them lost its gain
+  after global routing (Trials 8a to 8e: Port Registers and the Tree).
+- The mean clock latency is 440 ps at SS in run 8. In trial 6a about 143 ps
   of it lay between the clock pin and the root mux; a tree with larger gates
   and root buffer was slower.
 - A router opened on the routed database flags the trunk rule's spacing to
   the rails, so the ECO stages drop the rule before routing. The fallback
   after DRT-1231 (every signal wire removed, the block routed again from its
-  guides) ran once in run 7, before that fix, and ended with 486
-  violations; it has not been run since.
+  guides) ran once, in run 7 before that fix, and ended with 486
+  violations; it has not been needed or run since.
 - Placed cells are 147% of the planned 50,000.
 - Two mutants survive; no port can tell either from the design, as argued in
   the trial records, and neither module is taken out of the draw.
