@@ -482,7 +482,7 @@ set_dont_use $hold_delay_cells
 set hold_cells [expr {[llength [get_cells -quiet hold*]] - $hold_cells_before}]
 
 detailed_placement
-optimize_mirroring
+mirror_cells $block $mirror_max_pins
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -62,3 +62,60 @@ proc save_checkpoint {stage} {
     file mkdir $build_dir/$stage
     write_db $build_dir/$stage/$design_name.odb
 }
+
+# ============================================================================
+# Mirroring, used by the placement and tree stages
+# ============================================================================
+
+# Half-perimeter of the terminals of the given nets, in database units
+proc nets_hpwl {nets} {
+    set total 0
+    foreach net $nets {
+        set box [$net getTermBBox]
+        incr total [expr {[$box dx] + [$box dy]}]
+    }
+    return $total
+}
+
+# Mirrors each movable core cell about its vertical axis where that shortens
+# its nets, visiting the cells in the database's order. Supply and special
+# nets and nets of more than max_pins cell pins are not counted, as in the
+# placer's own optimize_mirroring. That command visits nets in the order of
+# their memory addresses, so its result changed between runs of the same
+# database at the same thread count; this pass repeats exactly. It prints
+# the count of cells mirrored and the half-perimeter before and after.
+proc mirror_cells {block max_pins} {
+    set flip {R0 MY MY R0 MX R180 R180 MX}
+    set counted {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+        if {[llength [$net getITerms]] > $max_pins} continue
+        dict set counted $net 1
+    }
+    set before [nets_hpwl [dict keys $counted]]
+    set mirrored 0
+    foreach inst [$block getInsts] {
+        if {![$inst isCore] || [$inst isFixed]} continue
+        set orient [$inst getOrient]
+        if {![dict exists $flip $orient]} continue
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [dict exists $counted $net] && $net ni $nets} {
+                lappend nets $net
+            }
+        }
+        if {![llength $nets]} continue
+        set old [nets_hpwl $nets]
+        $inst setLocationOrient [dict get $flip $orient]
+        if {[nets_hpwl $nets] < $old} {
+            incr mirrored
+        } else {
+            $inst setLocationOrient $orient
+        }
+    }
+    set after [nets_hpwl [dict keys $counted]]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    puts [format "mirror_cells: mirrored %d cells, half-perimeter %.1f um before, %.1f um after" \
+        $mirrored [expr {double($before) / $dbu}] [expr {double($after) / $dbu}]]
+}

@@ -25,60 +25,6 @@ repair_tie_fanout [join $tie_low_cell /]
 global_connect
 
 # ============================================================================
-# Mirroring
-# ============================================================================
-
-# Half-perimeter of the terminals of the given nets, in database units
-proc nets_hpwl {nets} {
-    set total 0
-    foreach net $nets {
-        set box [$net getTermBBox]
-        incr total [expr {[$box dx] + [$box dy]}]
-    }
-    return $total
-}
-
-# Mirrors each movable core cell about its vertical axis where that shortens
-# its nets, visiting the cells in the database's order. Supply and special
-# nets and nets of more than max_pins cell pins are not counted, as in the
-# placer's own optimize_mirroring. That command visits nets in the order of
-# their memory addresses, so its result changed between runs of the same
-# database at the same thread count; this pass repeats exactly. Returns the
-# count of cells mirrored and the half-perimeter before and after.
-proc mirror_cells {block max_pins} {
-    set flip {R0 MY MY R0 MX R180 R180 MX}
-    set counted {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-        if {[llength [$net getITerms]] > $max_pins} continue
-        dict set counted $net 1
-    }
-    set before [nets_hpwl [dict keys $counted]]
-    set mirrored 0
-    foreach inst [$block getInsts] {
-        if {![$inst isCore] || [$inst isFixed]} continue
-        set orient [$inst getOrient]
-        if {![dict exists $flip $orient]} continue
-        set nets {}
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [dict exists $counted $net] && $net ni $nets} {
-                lappend nets $net
-            }
-        }
-        if {![llength $nets]} continue
-        set old [nets_hpwl $nets]
-        $inst setLocationOrient [dict get $flip $orient]
-        if {[nets_hpwl $nets] < $old} {
-            incr mirrored
-        } else {
-            $inst setLocationOrient $orient
-        }
-    }
-    return [list $mirrored $before [nets_hpwl [dict keys $counted]]]
-}
-
-# ============================================================================
 # Global placement
 # ============================================================================
 
@@ -117,9 +63,7 @@ estimate_parasitics -placement
 buffer_ports
 repair_design
 detailed_placement
-lassign [mirror_cells $block $mirror_max_pins] mirrored hpwl_before hpwl_after
-puts [format "mirror_cells: mirrored %d cells, half-perimeter %.1f um before, %.1f um after" \
-    $mirrored [expr {double($hpwl_before) / $dbu}] [expr {double($hpwl_after) / $dbu}]]
+mirror_cells $block $mirror_max_pins
 check_placement -verbose
 global_connect
 

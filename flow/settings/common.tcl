@@ -73,3 +73,7 @@ set clock_period  938.0
 # cell pins.
 set signal_layers M2-M7
 set clock_layers  M4-M7
+
+# Nets of more pins than this are not counted by the mirroring pass of the
+# placement and tree stages.
+set mirror_max_pins 100

@@ -7,9 +7,6 @@ set tap_distance      25
 set place_density     0.50
 set scan_chains       16
 
-# Nets of more pins than this are not counted by the mirroring pass.
-set mirror_max_pins   100
-
 # M8 and M9 carry no resistance in the platform, which stops drop analysis.
 set m8_resistance     8.4e-3
 set m9_resistance     8.9e-3
