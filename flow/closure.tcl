@@ -18,6 +18,27 @@ set before_connections [eco_connections]
 global_route -start_incremental
 
 # ============================================================================
+# Clock-pin slew
+# ============================================================================
+
+# A register whose clock pin is over the target on the routed extraction
+# gets a buffer of its own beside it, which drives that pin alone. The tree
+# builder can hang a register on a trunk net of its branch, and the routed
+# wire to it then ends with a slow edge.
+set_case_analysis 0 [get_ports test_mode]
+lassign [clock_pin_slews $closure_clock_slew_target] routed_clock_slew slow_clock_pins
+unset_case_analysis [get_ports test_mode]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set clock_buffers 0
+foreach pin $slow_clock_pins {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    insert_buffer -buffer_cell $closure_clock_buffer -load_pins [list $pin] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name closure_clkbuf_$clock_buffers -net_name closure_clknet_$clock_buffers
+    incr clock_buffers
+}
+
+# ============================================================================
 # Setup
 # ============================================================================
 
@@ -74,6 +95,12 @@ foreach kind {added removed resized swapped moved} {
     puts $summary [format "%-34s %10d" "cells $kind" [llength [dict get $changes $kind]]]
 }
 puts $summary [format "%-34s %10d" "cells touched" [eco_touched_count $changes]]
+set_case_analysis 0 [get_ports test_mode]
+set closed_clock_slew [lindex [clock_pin_slews $closure_clock_slew_target] 0]
+unset_case_analysis [get_ports test_mode]
+puts $summary [format "%-34s %10d" "clock buffers added" $clock_buffers]
+puts $summary [format "%-34s %10.1f %10.1f ps" "clock-pin slew at TT, routed/rerouted" \
+    $routed_clock_slew $closed_clock_slew]
 puts $summary [format "%-34s %10d" "nets routed again" [llength $nets]]
 puts $summary [format "%-34s %10d" "detailed routes" $routes]
 puts $summary [format "%-34s %10d" "port cells held" [llength $held_cells]]

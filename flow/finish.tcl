@@ -82,14 +82,7 @@ set_case_analysis 0 [get_ports test_mode]
 set register_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == CLK"]
 set late  [lsort -real [lmap pin $register_pins { get_property $pin arrival_max_rise }]]
 set early [lsort -real [lmap pin $register_pins { get_property $pin arrival_min_rise }]]
-set typical_scene [get_scenes TT]
-set worst_slew 0.0
-foreach pin $register_pins {
-    set vertex [lindex [$pin vertices] 0]
-    foreach edge {rise fall} {
-        set worst_slew [expr {max($worst_slew, [sta::Vertex_slew_scenes_string $vertex $edge $typical_scene max 0 2])}]
-    }
-}
+set worst_slew [lindex [clock_pin_slews inf] 0]
 # Registers on port paths against the mean, latest at the slow corner
 set mean [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
 set port_ends [concat \

@@ -10,6 +10,11 @@ set closure_setup_margin  5.0
 set closure_slew_margin   5
 set closure_hold_margin   0.5
 
+# Register clock pins over this slew at TT on the routed extraction, 5 ps
+# inside sign-off's 60 ps, get a buffer of their own.
+set closure_clock_slew_target 55.0
+set closure_clock_buffer      BUFx4_ASAP7_75t_L
+
 # A new neighbour can leave a routed pin without access (DRT-1231). New and
 # resized cells keep a gap of one site while they are legalised, and the
 # signal nets of cells within the reach (none at 0) are routed again.
