@@ -59,7 +59,8 @@ $(BUILD)/droute/$(DESIGN).odb: $(BUILD)/droute/inputs.sha
 	$(call settings_env,droute) $(OPENROAD) -log $(@D)/droute.log flow/droute.tcl
 
 $(BUILD)/closure/$(DESIGN).odb: $(BUILD)/closure/inputs.sha
-	$(call settings_env,closure) $(OPENROAD) -log $(@D)/closure.log flow/closure.tcl
+	$(call settings_env,closure) CLOSURE_PASS=1 $(OPENROAD) -log $(@D)/closure_pass1.log flow/closure.tcl
+	$(call settings_env,closure) CLOSURE_PASS=2 $(OPENROAD) -log $(@D)/closure_pass2.log flow/closure.tcl
 
 # The final database, DEF, netlist and GDS come from one session, which
 # opens the picture in an offscreen view.

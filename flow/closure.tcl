@@ -9,7 +9,16 @@ source [file join [file dirname [info script]] eco.tcl]
 set stage_dir $build_dir/closure
 file mkdir $stage_dir/reports
 
-eco_open $build_dir/droute/$design_name.odb $build_dir/droute/reports/final.spef
+# The stage runs in two passes. The first opens the detailed route stage's
+# database, the second the first pass's own, so that what the first pass's
+# routing moved is repaired on its extraction. In run 9 hold at FF went
+# from +3.7 ps to -1.2 ps when a clock buffer's nets were routed again.
+set pass $::env(CLOSURE_PASS)
+if {$pass ni {1 2}} {
+    error "CLOSURE_PASS is $pass, not 1 or 2"
+}
+set source [expr {$pass == 1 ? "droute" : "closure"}]
+eco_open $build_dir/$source/$design_name.odb $build_dir/$source/reports/final.spef
 set block [ord::get_db_block]
 set routed [eco_figures]
 
@@ -64,12 +73,12 @@ set repaired [eco_figures]
 
 eco_legalise $before_state
 set nets [eco_nets_to_route $before_state $before_connections]
-set routes [eco_route $nets $stage_dir/reports/drc.rpt]
+set routes [eco_route $nets $stage_dir/reports/drc_pass$pass.rpt]
 eco_release_ports
 
-set antennas [check_antennas -report_file $stage_dir/reports/antenna.rpt]
+set antennas [check_antennas -report_file $stage_dir/reports/antenna_pass$pass.rpt]
 if {$antennas > 0} {
-    error "$antennas nets break antenna rules, see $stage_dir/reports/antenna.rpt"
+    error "$antennas nets break antenna rules, see $stage_dir/reports/antenna_pass$pass.rpt"
 }
 
 save_checkpoint closure
@@ -82,7 +91,7 @@ eco_extract $stage_dir/reports/final.spef
 set closed [eco_figures]
 set changes [eco_changes $before_state [eco_state]]
 
-set summary [open $stage_dir/reports/closure.rpt w]
+set summary [open $stage_dir/reports/closure_pass$pass.rpt w]
 puts $summary [format "%-34s %10s %10s %10s %10s" "" "routed" "swapped" "repaired" "rerouted"]
 foreach {key label} [list setup_wns "setup WNS ($slow_corner)" setup_tns "setup TNS ($slow_corner)" \
                          hold_wns "hold WNS ($fast_corner)" hold_tns "hold TNS ($fast_corner)" \
@@ -107,6 +116,6 @@ puts $summary [format "%-34s %10d" "port cells held" [llength $held_cells]]
 close $summary
 
 report_checks -path_delay max -scenes $slow_corner -group_path_count 5 -fields {slew cap fanout} \
-    -digits 1 > $stage_dir/reports/paths.rpt
-report_checks -path_delay min -scenes $fast_corner -group_path_count 5 -digits 1 >> $stage_dir/reports/paths.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $stage_dir/reports/paths.rpt
+    -digits 1 > $stage_dir/reports/paths_pass$pass.rpt
+report_checks -path_delay min -scenes $fast_corner -group_path_count 5 -digits 1 >> $stage_dir/reports/paths_pass$pass.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $stage_dir/reports/paths_pass$pass.rpt
