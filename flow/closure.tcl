@@ -43,7 +43,7 @@ foreach pin $slow_clock_pins {
     lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
     insert_buffer -buffer_cell $closure_clock_buffer -load_pins [list $pin] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name closure_clkbuf_$clock_buffers -net_name closure_clknet_$clock_buffers
+        -buffer_name closure${pass}_clkbuf_$clock_buffers -net_name closure${pass}_clknet_$clock_buffers
     incr clock_buffers
 }
 
