@@ -533,7 +533,12 @@ The register tree is built with BUFx12 on M5 estimates, and its trunk nets
 take a non-default rule of double spacing in detailed routing. The closure
 stage and the revision's rounds drop the rule before they route, since a
 router opened on the routed database flags the trunk wires against the rails
-under it (Run 7: Clean Build with the Macro Clock Branch, section 4). The macros' clock pins are taken
+under it (Run 7: Clean Build with the Macro Clock Branch, section 4). The
+closure stage reads each register clock pin's slew at TT on the routed
+extraction and gives a pin over 55 ps a ``BUFx4`` of its own beside its
+register, and it runs twice, the second pass repairing on the first pass's
+extraction (Run 9: Clean Build with the Own Mirroring Pass, sections 3 and
+4). The macros' clock pins are taken
 off the root net before the tree is built. Once the register tree stands,
 each macro hangs on a tap of its own, a buffer net ahead of the clock gates,
 through a trim cell and a ``BUFx12`` driver beside the tap and a pin buffer

@@ -35,6 +35,14 @@ Run  Commit     Stage      Cells   WNS    TNS    Hold   Overflow  DRC  Area    R
 8e   (scratch)  cts        72,962  -2.2   -2.2   -4.5   --        --   --      port_trials.rst
 8    b979898    final      73,580  +29.7  0      +0.6   0         0    10,061  release_run.rst
 8r   b979898    revision   73,580  +19.6  0      +0.6   0         0    10,061  release_run.rst
+9a   (scratch)  placement  67,613  +35.5  0      -13.9  --        --   9,498   repeat_trials.rst
+9b   (scratch)  cts        73,015  +16.6  0      -8.4   --        --   --      repeat_trials.rst
+9c   (scratch)  groute     73,309  +29.1  0      +5.0   0         --   --      repeat_trials.rst
+9d   (scratch)  placement  67,613  +35.6  0      -13.9  --        --   9,498   repeat_trials.rst
+9e   (scratch)  groute     73,248  +24.2  0      +5.0   0         --   --      repeat_trials.rst
+9    c93db30    final      73,405  +20.4  0      +3.7   0         0    10,047  repeat_run.rst
+9    ee42a8a    closure    73,406  +21.0  0      -1.2   --        --   --      repeat_run.rst
+9f   (scratch)  final      73,410  +21.5  0      +1.7   0         0    10,048  repeat_run.rst
 ===  =========  =========  ======  =====  =====  =====  ========  ===  ======  =====================
 
 Run 1a used the RTL of that commit with the refine-side units as they stood
@@ -77,3 +85,18 @@ stage's own reports. Run 8 is the release build: one ``make signoff`` from a
 fresh clone of b979898 with an empty build folder, which built and signed
 off the base and the revision; its figures are sign-off's and are held in
 ``runs/signoff.csv``.
+
+Trials 9a to 9c ran single stages of b979898 again on copies of run 8's
+databases, in scratch folders, and compared the results byte for byte with
+run 8's; trial 9d ran the placement stage of 74132cc twice, and trial 9e
+the tree and global route stages of c93db30 again on run 9's databases.
+Their figures are the stages' own reports.
+
+Run 9 is a clean build of c93db30, with the flow's own mirroring pass: a
+fresh clone with an empty build folder, whose base failed sign-off on one
+clock pin's slew; its first row gives sign-off's figures. Its second row
+is the closure stage of ee42a8a run in the same clone on run 9's routed
+database, with the stage's own figures. Trial 9f ran the second closure
+pass of e381ce9 by hand on a copy of that closure database, then the final
+stage and the base's sign-off, in a scratch clone; its figures are
+sign-off's.

@@ -22,10 +22,10 @@ is made by `make readme-picture PICTURE_STAGE=final` (flow/image.tcl).
 **Release 1.0 is commit b979898.** Its figures come from run 8: one
 `make signoff` from a fresh clone of b979898 into an empty build folder,
 which built the base and the revision from synthesis to their hand-off
-views and signed off both. The README and the records of run 8 were
-written after it and change no file that make or the sign-off reads, apart
-from `runs/signoff.csv`, which holds the figures that run 8 recorded and
-against which later sign-off runs compare.
+views and signed off both. The records of run 8, committed as dc16723,
+changed no file that make or the sign-off reads, apart from
+`runs/signoff.csv`, which holds the figures that run 8 recorded and against
+which later sign-off runs compare.
 
 The base (`ape`, 1,066 MHz) is **signed off**: `signoff run signoff/ape.toml
 --record` ends `SIGNOFF PASS ape: 29 passed` on run 8, and the project's own
@@ -47,6 +47,31 @@ Run 8 is not bit-identical to run 7, the earlier clean build of the same
 flow: the placement's last step mirrored two cells differently, and the
 later stages followed. Its setup slack is larger (+29.7 ps against +20.8 ps)
 and its hold slack smaller (+0.6 ps against +1.2 ps at FF).
+
+**The flow at the head of `main` differs from release 1.0 and is not signed
+off from a clean checkout.** It changes three steps:
+
+- The placement and tree stages mirror cells by a pass of the flow's own
+  in place of OpenROAD's `optimize_mirroring`, whose result followed memory
+  addresses; both stages now give the same database when run again at 8
+  threads (Trials 9a to 9e: Stages Run Twice).
+- The closure stage gives each register clock pin whose slew at TT exceeds
+  55 ps on the routed extraction a buffer of its own. Run 9, the clean
+  build of c93db30 with the new mirroring pass, failed sign-off's clock
+  slew on one pin (66.4 ps against 60 ps; 28 checks passed, setup +20.4 ps,
+  hold +3.7 ps).
+- The closure stage runs twice, the second pass repairing on the first
+  pass's extraction: at ee42a8a the buffer brought that pin to 39.2 ps, but
+  the first pass's routing left hold at -1.2 ps at FF.
+
+Trial 9f ran the second closure pass by hand on run 9's first-pass
+database, then the final stage and the base's sign-off: `SIGNOFF PASS ape:
+30 passed`, with setup +21.5 ps, hold +1.7 ps at FF, clock-pin slew 39.2 ps
+and 73,410 cells (Run 9: Clean Build with the Own Mirroring Pass). It joins
+stages of three commits and is not a clean build, and the revision was not
+built on it. Until one `make signoff` from a clean checkout of the head
+passes (about 4.6 hours), release 1.0 and its figures below are the signed-off
+state.
 
 The RTL is frozen at the sources of commit ba9b368 (Design Specification,
 section 9.3), and the outline at freeze is a locked goal of the sign-off.
@@ -84,12 +109,21 @@ table of runs in `runs/README.rst`.
 
 `signoff/pending` is empty. Known weaknesses:
 
-- Hold at FF passes by +0.6 ps on the base, the thinnest margin of the
-  sign-off; the closure stage repairs hold only below 0.5 ps.
-- A rebuild of the same commit is not bit-identical: the placement's last
+- Hold at FF passes by +0.6 ps on the base of release 1.0 (+1.7 ps in
+  trial 9f), the thinnest margin of the sign-off; the closure stage
+  repairs hold only below 0.5 ps, on top of the 8 ps hold uncertainty.
+- A rebuild of release 1.0 is not bit-identical: its placement's last
   step (`optimize_mirroring`) mirrored 21,044 cells in run 8 and 21,042 in
   run 7 from the same inputs at 8 threads, and the later stages followed
-  (Run 8: Release Build at One Commit, section 2).
+  (Run 8: Release Build at One Commit, section 2). At the head of `main`
+  the placement and tree stages repeat exactly; the global route stage's
+  database differed in a few hundred bytes between two runs, with the same
+  reports, DEF and route guides, and the stages from detailed routing on
+  have not been run twice from one input.
+- The tree stage checks the clock-pin slew on placement estimates only:
+  in run 9 it read 55.1 ps there and 66.4 ps after routing. From 0f5237e
+  the closure stage buffers routed pins over 55 ps, at the cost of an ECO
+  route of the block and a second closure pass.
 - The macro clock branch meets its 50 ps lead at SS, but the leads at FF are
   about half as large while the macros' hold time is 50 ps at every corner,
   the lead counts from the mean of all registers rather than from each
@@ -158,3 +192,13 @@ targets, for the base and again for the revision. The design is flat, so there i
 content of its inputs changes. The settings are split by stage in
 `flow/settings/`, and a stage reads `common.tcl`, its own file and the files
 of earlier stages whose values it uses, as listed in the `Makefile`.
+
+Every OpenROAD stage runs with 8 threads (`thread_count` in
+`flow/settings/common.tcl`); a stage's result can change with the count.
+At 8 threads the placement and tree stages give the same database byte for
+byte when run again, since the flow mirrors cells by a pass of its own
+rather than OpenROAD's `optimize_mirroring`, whose result followed memory
+addresses. The global route stage gave the same reports, DEF and route
+guides, with databases a few hundred bytes apart; the stages from detailed
+routing on have not been run twice from one input (Trials 9a to 9e: Stages
+Run Twice).
