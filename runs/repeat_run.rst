@@ -182,6 +182,22 @@ DRC errors (stock markers), LVS     0 (73,107),     0 (73,374),     0 (73,374),
                                     clean           clean           clean
 ==================================  ==============  ==============  ==============
 
+The clock tree on trial 9f's final layout, from the probe script of runs 7
+and 8 on the final database with the flow's own extraction (scratch folder,
+not part of the flow), is given in the next table.
+
+======================================  ===================  ===================
+Figure                                  Run 8, final         Trial 9f, final
+======================================  ===================  ===================
+register mean latency, SS / FF          439.7 / 235.4 ps     439.8 / 235.1 ps
+register spread, SS / FF                123.7 / 74.7 ps      115.0 / 69.3 ps
+macro leads at SS                       36.8 to 57.2 ps      37.6 to 56.3 ps
+macro leads at FF                       21.7 to 33.5 ps      22.8 to 36.5 ps
+port registers from the mean, SS        -43.9 to +41.8 ps    -38.8 to +37.7 ps
+port registers over 15 ps, SS / FF      620 / 336            597 / 123
+hold cells (delay cells among them)     5,103 (4,815)        4,930 (4,736)
+======================================  ===================  ===================
+
 Trial 9f is not a clean build: it joins a clean build of c93db30 up to
 detailed routing, the first closure pass of ee42a8a and the second pass of
 e381ce9, run by hand. The revision was not built on it, and its hand-off
