@@ -593,19 +593,8 @@ foreach property {arrival_max_rise arrival_min_rise} {
 }
 
 # Clock-pin slew at the typical corner
-set typical_scene [get_scenes TT]
-set worst_slew 0.0
-set over 0
-foreach pin $register_pins {
-    set vertex [lindex [$pin vertices] 0]
-    set slew [expr {max([sta::Vertex_slew_scenes_string $vertex rise $typical_scene max 0 2], \
-                        [sta::Vertex_slew_scenes_string $vertex fall $typical_scene max 0 2])}]
-    set worst_slew [expr {max($worst_slew, $slew)}]
-    if {$slew > $clock_slew_limit} {
-        incr over
-    }
-}
-puts $clock_report [format "%-34s %8.1f ps, %d of %d over %.1f" "clock-pin slew at TT" $worst_slew $over \
+lassign [clock_pin_slews $clock_slew_limit] worst_slew slow_pins
+puts $clock_report [format "%-34s %8.1f ps, %d of %d over %.1f" "clock-pin slew at TT" $worst_slew [llength $slow_pins] \
     [llength $register_pins] $clock_slew_limit]
 puts $clock_report [format "%-34s %8d" "trunk nets with double spacing" $trunk_nets]
 close $clock_report

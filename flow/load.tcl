@@ -64,6 +64,30 @@ proc save_checkpoint {stage} {
 }
 
 # ============================================================================
+# Clock-pin slew, used by the tree, closure and final stages
+# ============================================================================
+
+# Worst slew at TT on the registers' clock pins, in ps, and the pins over
+# the bound, under the session's case analysis
+proc clock_pin_slews {bound} {
+    set scene [get_scenes TT]
+    set worst 0.0
+    set over {}
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == CLK"] {
+        set vertex [lindex [$pin vertices] 0]
+        set slew 0.0
+        foreach edge {rise fall} {
+            set slew [expr {max($slew, [sta::Vertex_slew_scenes_string $vertex $edge $scene max 0 2])}]
+        }
+        set worst [expr {max($worst, $slew)}]
+        if {$slew > $bound} {
+            lappend over $pin
+        }
+    }
+    return [list $worst $over]
+}
+
+# ============================================================================
 # Mirroring, used by the placement and tree stages
 # ============================================================================
 
