@@ -211,3 +211,9 @@ or trial 9f, and no clean ``make signoff`` of the flow at b7ae0d7 or later
 has been run; release 1.0 (b979898, run 8) is the signed-off build.
 Commit b7ae0d7 changes only the names of the closure stage's clock buffers,
 so that a buffer of the second pass cannot take the first pass's name.
+Commit b65c20e moves ``clock_pin_slews`` to ``flow/load.tcl`` and has the
+tree stage call it in place of its own copy of the loop; the tree stage
+run with it on run 9's placed database gave run 9's tree database and
+reports again, and the final stage on trial 9f's closure database the same
+report. Since ``flow/load.tcl`` is an input of every stage, a build at
+b65c20e rebuilds from the floorplan.
