@@ -199,7 +199,9 @@ and pass while both slots are occupied, unless such a header waits ahead of
 them.
 
 While a header waits, the block accepts at most one more beat behind it and
-then holds ``in_ready`` low until a slot is freed. Apart from reset, this is
+then holds ``in_ready`` low until a slot is freed, and raises it no later than
+the edge at which the record of key 0 of the older query in the slots is first
+offered. Apart from reset, this is
 the only cause of a low ``in_ready``, but a host must not rely on that.
 
 5 Fill Port
@@ -285,14 +287,16 @@ when estimate + threshold < Mmin(x). Between the bounds either outcome is
 correct.
 
 When every R response for the keys of a segment is held back until all keys of
-the segment have been judged, and the previous segment's records have all been
-offered before its first fill beat, no score of the segment enters M before
-its keys are judged. M at the decision of each key x is then Mmin(x), and the
+the segment have been judged, and every earlier record of the same query has
+been offered before the segment's first fill beat, no score of the segment
+enters M before its keys are judged. M at the decision of each key x is then Mmin(x), and the
 survivor set is exact. All keys of a segment have been judged 272 cycles
 after the later of two edges: the one at which the fill port accepted the
 segment's last beat and the one at which the input stream accepted its
-query's last beat. This holds while no more than 32 survivors wait for their
-R responses, because the scan then never waits for a survivor mask.
+query's last beat. This holds while ``axi_arready`` is high and no more than 32
+survivors wait for their records to be accepted on the survivor stream,
+because the K buffer then has a slot for each and the scan never waits for a
+survivor mask.
 
 7 AXI4 Read Port
 ================

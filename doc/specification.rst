@@ -117,13 +117,15 @@ cleared.
 
 The scan pipeline runs from the read address to the survivor mask
 (Ashuelot-APE Microarchitecture, section 3). Edge 0 is the edge at which the
-four macros of the active set sample the read address. The 512-bit word is
-registered at edge 1, the 128 products of 8 bits at edge 2, the partial sums
-at edge 3 and the two 22-bit estimates at edge 4. The estimate is scaled by
-256 because each operand has lost its four low bits, which puts it in the
-exact score's units. Edge 5 registers each estimate plus the threshold and the
-comparisons that do not need the maximum. Edge 6 registers the decision for
-both keys and the new maximum, and edge 7 the mask bits.
+four macros of the active set sample the read address. When the scan waits
+only for a segment's last fill beat, edge 0 of its word j is edge f + 3 + j,
+where f is the edge at which the fill port accepted that beat. The 512-bit
+word is registered at edge 1, the 128 products of 8 bits at edge 2, the
+partial sums at edge 3 and the two 22-bit estimates at edge 4. The estimate is
+scaled by 256 because each operand has lost its four low bits, which puts it
+in the exact score's units. Edge 5 registers each estimate plus the threshold
+and the comparisons that do not need the maximum. Edge 6 registers the
+decision for both keys and the new maximum, and edge 7 the mask bits.
 
 The pruning model assumes that each decision comes at most 8 cycles after its
 key-plane read. The decision is registered 6 cycles after the read, which
