@@ -23,10 +23,17 @@ set_clock_uncertainty -hold  8.0   [get_clocks scan_clk]
 # Mode
 # ============================================================================
 
-# Shift mode: the root mux passes scan_clk, every scan flop takes its scan
-# input and every clock gate is held open by its test enable.
+# Shift mode: the root mux passes scan_clk.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
+
+# Every scan flop takes its scan input: the case analysis is set on the scan
+# flops' own SE pins and not on the scan_en port. The port also drives the test
+# enable SE of every clock gate, and with SE constant at 1 the timer disables
+# the gate's CLK to GCLK arc, which would leave every register behind a gate
+# without a clock. With the gates' SE free, the timer keeps that arc and clocks
+# those registers by scan_clk through their gate, which scan_en at 1 holds open
+# in this mode.
+set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SE"]
 
 # ============================================================================
 # Drive and load

@@ -83,10 +83,21 @@ refine query copy                      ``ape_refine``         a new query's copy
 The test enable of each gate is tied to ``scan_en`` to let all registers shift
 in shift mode. The wrapper also opens the gate while the synchronised reset is
 asserted, because a gated register that sees no edge during reset keeps a
-stale valid bit. An ICG whose test enable is held at 1 passes no edge in
-OpenSTA, which would leave shift paths through the gates untimed and without
-hold repair. The flow's SDC therefore leaves ``scan_en`` and ``test_mode``
-free, and only the sign-off modes fix them by case analysis.
+stale valid bit. An ICG whose test enable is held at 1 by case analysis
+passes no edge in OpenSTA: the timer disables its ``CLK`` to ``GCLK`` arc, and
+every register behind the gate is left without a clock. No constraint of the
+block therefore fixes ``scan_en``, or any net that reaches a gate's test
+enable, at 1. The flow's SDC leaves ``scan_en`` and ``test_mode`` free. The
+func mode's SDC sets both ports to 0, which leaves the gates' arcs in place.
+The shift mode's SDC sets ``test_mode`` to 1 and sets the scan flops' own
+``SE`` pins to 1, not the ``scan_en`` port, so the gates' test enables stay
+free and every register is clocked by ``scan_clk`` through its gate. The
+project's check ``clocked`` fails on any register or macro clock pin without
+a clock in either mode. The cost is one more set of paths in shift mode:
+with the gates' ``SE`` free, the timer times the path from the ``scan_en``
+port to each gate's test enable against ``scan_clk``, for setup and hold,
+although ``scan_en`` stays at 1 while the chains shift. The flow's SDC times
+the same paths, so the flow repairs them with the rest.
 
 2.3 Reset
 ---------

@@ -14,10 +14,11 @@ CHECK_CHAINS        ?= $(BUILD)/place/reports/scan_chains.rpt
 CHECK_FLOORPLAN     ?= $(BUILD)/floorplan/$(DESIGN).odb
 CHECK_DIR           ?= build/checks
 CHECK_SUFFIX        ?=
+CHECK_PERIOD_PS     ?=
 CHECK_TIMEOUT       := timeout 3600
 CHECK_OPENROAD      := timeout 1800 openroad -threads 1 -no_init -no_splash -exit
 
-.PHONY: check-floorplan check-scan check-reset-x check-reset-x-rtl check-reset-x-netlist \
+.PHONY: check-floorplan check-scan check-clocked check-reset-x check-reset-x-rtl check-reset-x-netlist \
         check-slvt signoff signoff-checks signoff-base signoff-eco signoff-summary ci
 
 # A check passes only on a clean exit that printed its PASS line. A crash or
@@ -45,6 +46,11 @@ check-slvt:
 check-scan:
 	$(call run_check,scan$(CHECK_SUFFIX),scan,env CHECK_DIR=$(CHECK_DIR) scripts/scan_shift.sh $(CHECK_ODB) $(CHECK_CHAINS))
 
+# Every register and macro clock pin has a clock in both sign-off modes.
+# CHECK_PERIOD_PS, if set, is the clock period that the constraints read.
+check-clocked:
+	$(call run_check,clocked$(CHECK_SUFFIX),clocked,scripts/clocked_registers.sh $(CHECK_ODB) $(CHECK_PERIOD_PS))
+
 check-reset-x: check-reset-x-rtl check-reset-x-netlist
 
 check-reset-x-rtl:
@@ -61,7 +67,7 @@ SIGNOFF_DIR     ?= build/signoff
 SIGNOFF_RUN     ?= signoff run signoff/ape.toml --out $(SIGNOFF_DIR)/ape
 SIGNOFF_ECO_RUN ?= signoff run signoff/ape_eco.toml --out $(SIGNOFF_DIR)/ape-eco
 SIGNOFF_ROUND1  ?= signoff run signoff/ape_eco.toml -D round=round1 --out $(SIGNOFF_DIR)/ape-eco-round1
-SIGNOFF_ROWS    := 13
+SIGNOFF_ROWS    := 15
 ECO_CHECK_ODB   := build/$(DESIGN)_eco/final/$(DESIGN).odb
 
 signoff-base: CHECK_ODB     = $(BUILD)/final/$(DESIGN).odb
@@ -109,6 +115,7 @@ signoff-base:
 	$(call summary_row,reset-x-synth,check-reset-x-netlist CHECK_NETLIST=$(CHECK_SYNTH) CHECK_NETLIST_LABEL=synth)
 	$(call summary_row,reset-x-final,check-reset-x-netlist CHECK_NETLIST=$(CHECK_NETLIST) CHECK_NETLIST_LABEL=final)
 	$(call summary_row,slvt,check-slvt CHECK_ODB=$(CHECK_ODB))
+	$(call summary_row,clocked,check-clocked CHECK_ODB=$(CHECK_ODB))
 	$(call summary_row,floorplan,check-floorplan CHECK_ODB=$(CHECK_ODB))
 
 # The last round is the revision's final layout; each earlier round is
@@ -120,6 +127,7 @@ signoff-eco:
 	$(call summary_row,scan-eco,check-scan CHECK_ODB=$(ECO_CHECK_ODB) CHECK_SUFFIX=-eco)
 	$(call summary_row,reset-x-eco,check-reset-x-netlist CHECK_NETLIST=build/$(DESIGN)_eco/final/$(DESIGN).v CHECK_NETLIST_LABEL=eco)
 	$(call summary_row,slvt-eco,check-slvt CHECK_ODB=$(ECO_CHECK_ODB) CHECK_SLVT_TARGET=35 CHECK_SUFFIX=-eco)
+	$(call summary_row,clocked-eco,check-clocked CHECK_ODB=$(ECO_CHECK_ODB) CHECK_PERIOD_PS=909.0 CHECK_SUFFIX=-eco)
 	$(call summary_row,floorplan-eco,check-floorplan CHECK_ODB=$(ECO_CHECK_ODB) CHECK_SUFFIX=-eco)
 
 signoff-summary:

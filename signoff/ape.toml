@@ -52,3 +52,10 @@ patch   = "scripts/faults/skid_valid_reset.patch"
 command = "make check-reset-x"
 says    = "CHECK reset-x FAIL"
 needs   = ["build/ape/synth/ape.v"]
+
+[[fault]]
+name    = "shift_scan_en_port"
+patch   = "scripts/faults/shift_scan_en_port.patch"
+command = "make check-clocked"
+says    = "CHECK clocked FAIL"
+needs   = ["build/ape/place/ape.odb"]
