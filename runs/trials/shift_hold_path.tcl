@@ -28,6 +28,7 @@ set gates 0
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     incr gates
+    set before [llength $gated]
     set nets [list [[$inst findITerm GCLK] getNet]]
     while {[llength $nets]} {
         set net [lindex $nets 0]
@@ -47,6 +48,7 @@ foreach inst [$block getInsts] {
             }
         }
     }
+    puts [format "  %-44s %5d registers" [$inst getName] [expr {[llength $gated] - $before}]]
 }
 puts "shift_hold_path: $::env(PROBE_ODB), $gates clock gates, [llength $gated] registers behind them"
 
