@@ -17,8 +17,22 @@ set pass $::env(CLOSURE_PASS)
 if {$pass ni {1 2}} {
     error "CLOSURE_PASS is $pass, not 1 or 2"
 }
-set source [expr {$pass == 1 ? "droute" : "closure"}]
-eco_open $build_dir/$source/$design_name.odb $build_dir/$source/reports/final.spef
+
+# The first pass writes its database and extraction under pass1/, and only
+# the second writes the stage's own database, so that a build stopped between
+# the passes leaves no database that make takes for the stage's result.
+if {$pass == 1} {
+    set source_db   $build_dir/droute/$design_name.odb
+    set source_spef $build_dir/droute/reports/final.spef
+    set target      closure/pass1
+    set target_spef $stage_dir/pass1/final.spef
+} else {
+    set source_db   $stage_dir/pass1/$design_name.odb
+    set source_spef $stage_dir/pass1/final.spef
+    set target      closure
+    set target_spef $stage_dir/reports/final.spef
+}
+eco_open $source_db $source_spef
 set block [ord::get_db_block]
 set routed [eco_figures]
 
@@ -81,13 +95,13 @@ if {$antennas > 0} {
     error "$antennas nets break antenna rules, see $stage_dir/reports/antenna_pass$pass.rpt"
 }
 
-save_checkpoint closure
+save_checkpoint $target
 
 # ============================================================================
 # Reports
 # ============================================================================
 
-eco_extract $stage_dir/reports/final.spef
+eco_extract $target_spef
 set closed [eco_figures]
 set changes [eco_changes $before_state [eco_state]]
 
