@@ -164,7 +164,14 @@ workload is reported by the sign-off run of each revision.
 
 The figures in the next table are sign-off's, from run 8 of each revision,
 the release build of commit b979898. In run 8 the revision's rounds touched
-no cell, so its layout and clock tree are the base's, timed at 0.909 ns.
+no cell, so its layout and clock tree are the base's, timed at 0.909 ns. The
+shift mode of that sign-off held ``scan_en`` at 1 at the port, which left
+every register behind the 13 clock gates without a clock in that mode
+(Ashuelot-APE Design Specification, section 2.2; 6,151 registers in the
+databases of run 10, built from the same RTL and synthesis scripts), so its
+figures include no scan path into or out of those registers. The flow's own constraints time
+those paths with ``scan_clk`` during repair, but no sign-off of a layout has
+yet timed them.
 
 ==========================================  ==============  ==============
 Figure                                      Base            Revision
@@ -223,9 +230,11 @@ The two revisions are given in the next table.
 ==============  =========  ==========================  ===================================
 Revision        Clock      Sign-off configuration      Status
 ==============  =========  ==========================  ===================================
-base            1,066 MHz  ``signoff/ape.toml``        ships
-ECO revision    1,100 MHz  ``signoff/ape_eco.toml``    ships, awaiting the customer's
-                           (``ape-eco``)               approval of the bin
+base            1,066 MHz  ``signoff/ape.toml``        release 1.0; shift mode to be
+                                                       signed off again (section 9)
+ECO revision    1,100 MHz  ``signoff/ape_eco.toml``    release 1.0; shift mode to be
+                           (``ape-eco``)               signed off again (section 9), and
+                                                       the customer's approval of the bin
 ==============  =========  ==========================  ===================================
 
 The revisions have the same function, outline, pins and power grid, so either

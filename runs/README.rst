@@ -43,6 +43,8 @@ Run  Commit     Stage      Cells   WNS    TNS    Hold   Overflow  DRC  Area    R
 9    c93db30    final      73,405  +20.4  0      +3.7   0         0    10,047  repeat_run.rst
 9    ee42a8a    closure    73,406  +21.0  0      -1.2   --        --   --      repeat_run.rst
 9f   (scratch)  final      73,410  +21.5  0      +1.7   0         0    10,048  repeat_run.rst
+10   8374ece    groute     73,248  +24.2  0      +5.0   0         --   --      shift_run.rst
+10   8374ece    droute     --      +19.7  0      +3.7   --        --   --      shift_run.rst
 ===  =========  =========  ======  =====  =====  =====  ========  ===  ======  =====================
 
 Run 1a used the RTL of that commit with the refine-side units as they stood
@@ -100,3 +102,9 @@ database, with the stage's own figures. Trial 9f ran the second closure
 pass of e381ce9 by hand on a copy of that closure database, then the final
 stage and the base's sign-off, in a scratch clone; its figures are
 sign-off's.
+
+Run 10 is a clean build of the head on a new, slower machine, with the
+mended shift mode: a fresh clone of 9646eba with an empty build folder,
+brought to 8374ece during the tree stage (no stage input differs between
+the two). It was stopped in the closure stage, so its figures are the
+stages' own reports, and it has no sign-off.

@@ -1,0 +1,134 @@
+===============================================
+Run 10: Clean Build with the Clocked Shift Mode
+===============================================
+
+1 Run
+=====
+
+Run 10 is a clean build of the head's flow on a new machine of the same
+kind (15 cores, Intel Xeon at 2.0 GHz): a fresh clone of commit 9646eba with
+an empty build folder, in which the one command::
+
+    make signoff SIGNOFF_RUN="signoff run signoff/ape.toml --record --out build/signoff/ape" \
+                 SIGNOFF_ECO_RUN="signoff run signoff/ape_eco.toml --record --out build/signoff/ape-eco"
+
+started at 09:24 UTC. During the tree stage the clone was brought forward
+to 8374ece, which mends the shift mode's constraints (section 3) and adds the
+project check ``clocked``. ``git diff 9646eba 8374ece`` touches
+``README.md``, ``constraints/ape_shift.sdc``, two documents,
+``scripts/checks.mk``, ``scripts/clocked_registers.sh`` and ``.tcl``, a fault
+patch and ``signoff/ape.toml``; none of them is an input of a stage's stamp
+(``Makefile``, ``flow/backend.mk``), so the stages are those of a clean
+clone of 8374ece, and the sign-off steps, which run after the stages, read
+8374ece's files.
+
+The stages up to detailed routing ran to their end; detailed routing took
+four hours. At 14:36 UTC, three minutes into the closure stage, ``make`` was
+stopped with SIGTERM, since the closure stage's two passes, the final stage
+and the sign-off of both bins could not end within the working session. The
+clone was then brought to d617a47, whose closure stage writes its first
+pass under ``closure/pass1`` (so that a build stopped between the passes
+leaves no database that make takes for the stage's), and ``make closure``
+was started in it at 14:37 UTC. It was still in its first pass when these
+records were written, and none of its figures is given here. Run 10
+therefore spans 9646eba up to the tree stage, 8374ece up to detailed
+routing and d617a47 from the closure stage on.
+
+2 Stages
+========
+
+Each stage ran with 8 threads. Wall times and the stage's own figures
+(setup at SS and hold at FF, ps) are given in the next table. The wall
+times are about twice those of run 9 on the earlier machine; part of the
+tree and global route stages ran beside a ``.ci/run`` of 6952f1e, which
+used 8 threads for its placement.
+
+=========  =========  ========  ========  ======  ==========================================
+Stage      Wall time  Setup     Hold      Cells   Note
+=========  =========  ========  ========  ======  ==========================================
+synth      1:25       --        --        66,248  the cell count of runs 8 and 9
+floorplan  0:25       --        --        --
+pdn        2:16       --        --        --
+place      14:11      +35.6     -13.9     --      17,493 cells mirrored
+cts        20:19      -8.0      +2.0      73,027  4,572 hold cells; 21,301 cells mirrored
+groute     22:48      +24.2     +5.0      73,248  204 hold cells more, no overflow
+droute     4:00:55    +19.7     +3.7      --      156 hold buffers after the first route,
+                                                  993 nets routed again, 0 violations
+=========  =========  ========  ========  ======  ==========================================
+
+The wall times run from the stage's stamp to its database.
+
+Every stage up to detailed routing gave the figures, cell counts, mirrored
+cells, hold cells and nets routed again of run 9 (Run 9: Clean Build with
+the Own Mirroring Pass, section 2). The databases were not compared byte
+for byte, since run 9's stayed on the earlier machine.
+
+3 Registers Without a Clock
+===========================
+
+Until 8374ece, the shift mode's constraints set ``scan_en`` to 1 at the
+port. ``scan_en`` is also the test enable ``SE`` of the 13 clock gates
+(``ICGx1_ASAP7_75t_L``), and with ``SE`` constant at 1 the timer disables
+the gate's ``CLK`` to ``GCLK`` arc, so every register behind a gate has no
+rising clock arrival in that mode. From 8374ece the case analysis of 1 is on
+the ``SE`` pins of the scan flops, and the gates' ``SE`` stay free
+(Ashuelot-APE Design Specification, section 2.2).
+
+The next table gives the clock pins without a clock, as counted by
+``scripts/clocked_registers.tcl`` (registers' clock pins and the macros'
+``clk``, ``rclk`` and ``wclk``, 10,963 in all) on run 10's global route
+database, with each bin's period in the constraints. Neither bin's final
+database existed in this run, so the counts were not taken on them; the
+stages after global routing and the revision's rounds add buffers and no
+register or clock gate, and the sign-off rows ``clocked`` and
+``clocked-eco`` count them again on each bin's final database.
+
+==========================  ===========  ==============  ============
+Bin (period)                Mode         Before 8374ece  From 8374ece
+==========================  ===========  ==============  ============
+base (0.938 ns)             ``func``     0               0
+base (0.938 ns)             ``shift``    6,151           0
+revision (0.909 ns)         ``func``     0               0
+revision (0.909 ns)         ``shift``    6,151           0
+==========================  ===========  ==============  ============
+
+All 6,151 are scan flip-flops, of the 10,935 in the design (the other
+clock pins are those of the 13 gates and of the macros). They lie behind
+the gates as follows, found in the netlist
+from each gate's ``GCLK`` through the clock buffers and inverters
+(``runs/trials/shift_hold_path.tcl``): the two fill write sets 512 each,
+the two query slots 577 each (header 65, high and low nibbles 256 each),
+the configuration registers 56, the two estimate lanes 1,126 each, the
+refine pipeline 1,153 and the refine query copy 512. The same script and
+the check agree on the total.
+
+The check was seen to fail on the bad input: with the shift constraints of
+9646eba it reports ``CHECK clocked-shift FAIL: 6151 of 10963 clock pins
+have no clock`` on run 10's placed database, and ``make check-clocked``
+with the patch ``scripts/faults/shift_scan_en_port.patch`` applied ends
+``CHECK clocked FAIL``. The patch is a fault of ``signoff/ape.toml``, so
+sign-off plants it on every full run.
+
+With the gates' ``SE`` free, the shift mode also times the path from the
+``scan_en`` port to each gate's ``SE`` against ``scan_clk``. The flow's own
+constraints, with both ports free, time the same paths.
+
+No shift-mode hold path at FF into a register behind a gate is given here:
+it needs a routed database with its extraction, and the probe
+``runs/trials/shift_hold_path.tcl`` was run only on the placed and global
+route databases, whose clock trees are missing or unrouted and whose
+figures for this check mean nothing.
+
+4 Not in This Run
+=================
+
+Not run on run 10: the closure stage to its end, the final stage, the
+hand-off views, the sign-off of either bin with the mended shift mode, the
+revision's rounds, ``signoff run --release`` and the probe's hold path.
+Release 1.0 (b979898, run 8) stays the last build that passed sign-off, with
+the shift mode of its time.
+
+``.ci/run`` passed on a clean clone of 6952f1e with an empty HOME (about
+33 minutes on this machine, beside run 10). ``signoff run signoff/ape.toml
+--early`` on run 10's placed database with the mended constraints passed
+its checks (lock, placement, exceptions, constrained, sdc).

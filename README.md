@@ -27,12 +27,28 @@ changed no file that make or the sign-off reads, apart from
 `runs/signoff.csv`, which holds the figures that run 8 recorded and against
 which later sign-off runs compare.
 
-The base (`ape`, 1,066 MHz) is **signed off**: `signoff run signoff/ape.toml
---record` ends `SIGNOFF PASS ape: 29 passed` on run 8, and the project's own
-checks pass.
+**Release 1.0's sign-off did not time the scan paths of the registers
+behind the clock gates.** Its shift mode held `scan_en` at 1 at the port.
+`scan_en` is also the test enable of each of the 13 clock gates, and with it
+constant the timer disables the gate's clock arc, so every register behind a
+gate had no clock in that mode: 6,151 of the 10,935 flip-flops in the
+databases of run 10, which come from the same RTL and synthesis scripts. No sign-off
+has therefore timed setup or hold of a scan path into or out of those
+registers, at any corner, in either bin. The flow's own constraints, with
+both test ports free, time those paths with `scan_clk` while it repairs, but
+do not fail on a miss. From 8374ece the shift mode sets the scan flops' own
+`SE` pins instead, so every register keeps its clock; the project's check
+`clocked`, a row of the sign-off summary for each bin, fails on any clock pin
+without a clock, and a fault of `signoff/ape.toml` plants the old constraint.
+Both bins have to be signed off again with these constraints; that has not
+been done (run 10, below).
+
+With the constraints of its time, the base (`ape`, 1,066 MHz) passed sign-off:
+`signoff run signoff/ape.toml --record` ends `SIGNOFF PASS ape: 29 passed` on
+run 8, and the project's own checks pass.
 
 The 1,100 MHz revision (`ape-eco`, 0.909 ns) is built by make from the base's
-final database and is also **signed off** in run 8: `signoff run
+final database and also passed in run 8: `signoff run
 signoff/ape_eco.toml --record` ends `SIGNOFF PASS ape-eco: 29 passed` on the
 final layout, with equivalence to the base's final netlist and the frozen
 logic, pins, outline, M8 and M9 unchanged. Both rounds found nothing to
@@ -69,16 +85,28 @@ database, then the final stage and the base's sign-off: `SIGNOFF PASS ape:
 30 passed`, with setup +21.5 ps, hold +1.7 ps at FF, clock-pin slew 39.2 ps
 and 73,410 cells (Run 9: Clean Build with the Own Mirroring Pass). It joins
 stages of three commits and is not a clean build, and the revision was not
-built on it. Until one `make signoff` from a clean checkout of the head
-passes (about 4.6 hours), release 1.0 and its figures below are the signed-off
-state.
+built on it.
+
+Run 10 is `make signoff` in a fresh clone of 9646eba with an empty build
+folder, brought to 8374ece during the tree stage, on a new machine of the
+same kind (Run 10: Clean Build with the Clocked Shift Mode). It built
+every stage up to detailed routing, with the figures of run 9 at each
+(detailed routing: setup +19.7 ps, hold +3.7 ps at FF, 0 violations), and
+was stopped in the closure stage; neither bin has been signed off on it.
+Its stages took two to three times as long as on the machine of runs 8
+and 9 (detailed routing four hours), so a whole `make signoff` there takes
+about ten hours, more than one working session, and is finished by running
+the same command again on the kept build folder. Until a clean
+build of the head passes sign-off in both bins, release 1.0 and its figures
+below stand, with the gap in its shift mode named above.
 
 The RTL is frozen at the sources of commit ba9b368 (Design Specification,
 section 9.3), and the outline at freeze is a locked goal of the sign-off.
 
 The targets of the specification against the measured figures of run 8
 (commit b979898) are given in the next table: sign-off's figures over both
-modes and all corners unless named.
+modes and all corners unless named. In the shift mode they leave out every
+path into or out of the registers behind the clock gates.
 
 | Target | Specification | Base, run 8 | Revision, run 8 |
 |---|---|---|---|
@@ -109,6 +137,9 @@ table of runs in `runs/README.rst`.
 
 `signoff/pending` is empty. Known weaknesses:
 
+- Neither bin has been signed off with the shift mode that clocks the
+  registers behind the clock gates (8374ece); the shift mode's setup and
+  hold of their scan paths are unmeasured by sign-off on any layout.
 - Hold at FF passes by +0.6 ps on the base of release 1.0 (+1.7 ps in
   trial 9f), the thinnest margin of the sign-off; the closure stage
   repairs hold only below 0.5 ps, on top of the 8 ps hold uncertainty.
