@@ -113,18 +113,41 @@ With the gates' ``SE`` free, the shift mode also times the path from the
 ``scan_en`` port to each gate's ``SE`` against ``scan_clk``. The flow's own
 constraints, with both ports free, time the same paths.
 
-No shift-mode hold path at FF into a register behind a gate is given here:
-it needs a routed database with its extraction, and the probe
-``runs/trials/shift_hold_path.tcl`` was run only on the placed and global
-route databases, whose clock trees are missing or unrouted and whose
-figures for this check mean nothing.
+The worst shift-mode hold path at FF into the scan input of a register
+behind a gate, as reported by ``runs/trials/shift_hold_path.tcl`` on run
+10's detailed route database with that stage's extraction
+(``droute/reports/final.spef``, the flow's, not sign-off's), before the
+closure stage, runs between two gated registers: from the refine query copy
+into the low nibbles of query slot 1::
+
+    Startpoint: u_refine.query_chunks[393]$_DFF_P_
+                (rising edge-triggered flip-flop clocked by scan_clk)
+    Endpoint: slot_query[649]$_DFF_P_
+              (rising edge-triggered flip-flop clocked by scan_clk)
+    Path Type: min
+      11.7  159.9 ^ u_refine.u_query_gate.u_icg/GCLK (ICGx1_ASAP7_75t_L)
+       1.9  218.9 ^ u_refine.query_chunks[393]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+      30.8  249.7 v u_refine.query_chunks[393]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+       0.1  249.8 v slot_query[649]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)
+            249.8   data arrival time
+      12.7  181.0 ^ u_ingress.g_slot[1].u_low_gate.u_icg/GCLK (ICGx1_ASAP7_75t_L)
+       2.2  250.0 ^ slot_query[649]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+       8.0  258.0   clock uncertainty
+     -18.2  239.8   clock reconvergence pessimism
+       6.3  246.0   library hold time
+              3.8   slack (MET)
+
+Under the shift constraints of 9646eba neither register has a clock, and the
+path is not timed. The worst setup path into the same pins, at FF in this
+probe, has 4.5 ns of slack. The probe was not run on a final database.
 
 4 Not in This Run
 =================
 
 Not run on run 10: the closure stage to its end, the final stage, the
 hand-off views, the sign-off of either bin with the mended shift mode, the
-revision's rounds, ``signoff run --release`` and the probe's hold path.
+revision's rounds, ``signoff run --release``, and the probe and the clocked
+counts on a final database.
 Release 1.0 (b979898, run 8) stays the last build that passed sign-off, with
 the shift mode of its time.
 

@@ -19,6 +19,9 @@ foreach file [concat [dict get $liberty_files $fast_corner] $macro_libs] {
 }
 read_db $::env(PROBE_ODB)
 read_spef $::env(PROBE_SPEF)
+# The port budgets count from the mean arrival of the built tree, which the
+# constraints measure with propagated clocks only when this is set.
+set ::clock_tree_built 1
 read_sdc constraints/ape_shift.sdc
 set_propagated_clock [all_clocks]
 
