@@ -151,7 +151,7 @@ counts on a final database.
 Release 1.0 (b979898, run 8) stays the last build that passed sign-off, with
 the shift mode of its time.
 
-``.ci/run`` passed on a clean clone of 6952f1e with an empty HOME (about
-33 minutes on this machine, beside run 10). ``signoff run signoff/ape.toml
+``.ci/run`` passed on clean clones of 6952f1e and of 4f96535 with an empty
+HOME (about 30 minutes each on this machine, beside run 10). ``signoff run signoff/ape.toml
 --early`` on run 10's placed database with the mended constraints passed
 its checks (lock, placement, exceptions, constrained, sdc).
