@@ -45,6 +45,7 @@ Run  Commit     Stage      Cells   WNS    TNS    Hold   Overflow  DRC  Area    R
 9f   (scratch)  final      73,410  +21.5  0      +1.7   0         0    10,048  repeat_run.rst
 10   8374ece    groute     73,248  +24.2  0      +5.0   0         --   --      shift_run.rst
 10   8374ece    droute     --      +19.7  0      +3.7   --        --   --      shift_run.rst
+10   d617a47    closure    --      +21.0  0      +1.7   --        --   --      shift_run.rst
 ===  =========  =========  ======  =====  =====  =====  ========  ===  ======  =====================
 
 Run 1a used the RTL of that commit with the refine-side units as they stood
@@ -106,5 +107,5 @@ sign-off's.
 Run 10 is a clean build of the head on a new, slower machine, with the
 mended shift mode: a fresh clone of 9646eba with an empty build folder,
 brought to 8374ece during the tree stage (no stage input differs between
-the two). It was stopped in the closure stage, so its figures are the
-stages' own reports, and it has no sign-off.
+the two), with the closure stage at d617a47. Its figures are the stages'
+own reports, and it has no sign-off.

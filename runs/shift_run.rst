@@ -29,10 +29,10 @@ and the sign-off of both bins could not end within the working session. The
 clone was then brought to d617a47, whose closure stage writes its first
 pass under ``closure/pass1`` (so that a build stopped between the passes
 leaves no database that make takes for the stage's), and ``make closure``
-was started in it at 14:37 UTC. It was still in its first pass when these
-records were written, and none of its figures is given here. Run 10
-therefore spans 9646eba up to the tree stage, 8374ece up to detailed
-routing and d617a47 from the closure stage on.
+was started in it at 14:37 UTC and ended at 16:37 UTC (section 2). The
+final stage was started after it at 16:38 UTC; it had not ended when these
+records were written. Run 10 therefore spans 9646eba up to the tree stage,
+8374ece up to detailed routing and d617a47 from the closure stage on.
 
 2 Stages
 ========
@@ -54,13 +54,19 @@ cts        20:19      -8.0      +2.0      73,027  4,572 hold cells; 21,301 cells
 groute     22:48      +24.2     +5.0      73,248  204 hold cells more, no overflow
 droute     4:00:55    +19.7     +3.7      --      156 hold buffers after the first route,
                                                   993 nets routed again, 0 violations
+closure 1  1:01       +21.0     -1.2      --      1 clock buffer; clock-pin slew at TT
+                                                  66.4 to 39.2 ps; 6 nets routed again
+closure 2  0:59       +21.0     +1.7      --      4 hold cells, 15 nets routed again
 =========  =========  ========  ========  ======  ==========================================
 
 The wall times run from the stage's stamp to its database.
 
 Every stage up to detailed routing gave the figures, cell counts, mirrored
 cells, hold cells and nets routed again of run 9 (Run 9: Clean Build with
-the Own Mirroring Pass, section 2). The databases were not compared byte
+the Own Mirroring Pass, section 2). The closure stage's first pass gave the
+figures of the closure stage at ee42a8a on run 9 (its section 4), and its
+second pass those of trial 9f's second pass (its section 5): hold +1.7 ps
+at FF and clock-pin slew 39.2 ps, on the flow's extraction. The databases were not compared byte
 for byte, since run 9's stayed on the earlier machine.
 
 3 Registers Without a Clock
@@ -144,8 +150,7 @@ probe, has 4.5 ns of slack. The probe was not run on a final database.
 4 Not in This Run
 =================
 
-Not run on run 10: the closure stage to its end, the final stage, the
-hand-off views, the sign-off of either bin with the mended shift mode, the
+Not run on run 10 to its end: the final stage. Not run: the hand-off views, the sign-off of either bin with the mended shift mode, the
 revision's rounds, ``signoff run --release``, and the probe and the clocked
 counts on a final database.
 Release 1.0 (b979898, run 8) stays the last build that passed sign-off, with
