@@ -30,7 +30,7 @@ clone was then brought to d617a47, whose closure stage writes its first
 pass under ``closure/pass1`` (so that a build stopped between the passes
 leaves no database that make takes for the stage's), and ``make closure``
 was started in it at 14:37 UTC and ended at 16:37 UTC (section 2). The
-final stage was started after it at 16:38 UTC; it had not ended when these
+final stage was started after it at 16:37 UTC; it had not ended when these
 records were written. Run 10 therefore spans 9646eba up to the tree stage,
 8374ece up to detailed routing and d617a47 from the closure stage on.
 
