@@ -46,6 +46,7 @@ Run  Commit     Stage      Cells   WNS    TNS    Hold   Overflow  DRC  Area    R
 10   8374ece    groute     73,248  +24.2  0      +5.0   0         --   --      shift_run.rst
 10   8374ece    droute     --      +19.7  0      +3.7   --        --   --      shift_run.rst
 10   d617a47    closure    --      +21.0  0      +1.7   --        --   --      shift_run.rst
+10   d617a47    final      73,410  +21.0  0      +1.7   --        --   10,048  shift_run.rst
 ===  =========  =========  ======  =====  =====  =====  ========  ===  ======  =====================
 
 Run 1a used the RTL of that commit with the refine-side units as they stood

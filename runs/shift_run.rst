@@ -30,8 +30,9 @@ clone was then brought to d617a47, whose closure stage writes its first
 pass under ``closure/pass1`` (so that a build stopped between the passes
 leaves no database that make takes for the stage's), and ``make closure``
 was started in it at 14:37 UTC and ended at 16:37 UTC (section 2). The
-final stage was started after it at 16:37 UTC; it had not ended when these
-records were written. Run 10 therefore spans 9646eba up to the tree stage,
+final stage, ``make final``, ran after it from 16:37 to 16:52 UTC: setup
++21.0 ps at SS, hold +1.7 ps at FF, 73,410 cells, clock-pin slew 39.2 ps at
+TT, port registers 38.8 ps from the mean at SS (the stage's own report). Run 10 therefore spans 9646eba up to the tree stage,
 8374ece up to detailed routing and d617a47 from the closure stage on.
 
 2 Stages
@@ -83,11 +84,10 @@ the ``SE`` pins of the scan flops, and the gates' ``SE`` stay free
 The next table gives the clock pins without a clock, as counted by
 ``scripts/clocked_registers.tcl`` (registers' clock pins and the macros'
 ``clk``, ``rclk`` and ``wclk``, 10,963 in all) on run 10's global route
-database, with each bin's period in the constraints. Neither bin's final
-database existed in this run, so the counts were not taken on them; the
-stages after global routing and the revision's rounds add buffers and no
-register or clock gate, and the sign-off rows ``clocked`` and
-``clocked-eco`` count them again on each bin's final database.
+database, with each bin's period in the constraints. The same eight counts
+were taken again on the base's final database and gave the same numbers;
+the revision's final database was not built. The sign-off rows ``clocked``
+and ``clocked-eco`` count them on each bin's final database.
 
 ==========================  ===========  ==============  ============
 Bin (period)                Mode         Before 8374ece  From 8374ece
@@ -145,14 +145,30 @@ into the low nibbles of query slot 1::
 
 Under the shift constraints of 9646eba neither register has a clock, and the
 path is not timed. The worst setup path into the same pins, at FF in this
-probe, has 4.5 ns of slack. The probe was not run on a final database.
+probe, has 4.5 ns of slack.
+
+On the base's final database with the final stage's SPEF, the same probe
+gives +2.1 ps, from the refine pipeline into the configuration registers::
+
+      28.0  139.4 ^ u_refine.u_pipe_gate.u_icg/GCLK (ICGx1_ASAP7_75t_L)
+       5.6  230.9 ^ u_refine.query_operand[24]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+      31.3  262.3 v u_refine.query_operand[24]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+       0.1  262.3 v u_ingress.config_threshold[19]$_SDFF_PN0_/SI (SDFHx1_ASAP7_75t_L)
+      12.2  212.4 ^ u_ingress.u_config_gate.u_icg/GCLK (ICGx1_ASAP7_75t_L)
+       3.4  256.5 ^ u_ingress.config_threshold[19]$_SDFF_PN0_/CLK (SDFHx1_ASAP7_75t_L)
+       8.0  264.5   clock uncertainty
+     -10.9  253.6   clock reconvergence pessimism
+       6.7  260.2   library hold time
+              2.1   slack (MET)
+
+These are the flow's extractions; sign-off extracts its own and has not
+been run on this database.
 
 4 Not in This Run
 =================
 
-Not run on run 10 to its end: the final stage. Not run: the hand-off views, the sign-off of either bin with the mended shift mode, the
-revision's rounds, ``signoff run --release``, and the probe and the clocked
-counts on a final database.
+Not run on run 10: the hand-off views, the sign-off of either bin with the
+mended shift mode, the revision's rounds and ``signoff run --release``.
 Release 1.0 (b979898, run 8) stays the last build that passed sign-off, with
 the shift mode of its time.
 

@@ -92,9 +92,10 @@ folder, brought to 8374ece during the tree stage, on a new machine of the
 same kind (Run 10: Clean Build with the Clocked Shift Mode). It built
 every stage up to detailed routing, with the figures of run 9 at each
 (detailed routing: setup +19.7 ps, hold +3.7 ps at FF, 0 violations), was
-stopped in the closure stage, and ran that stage again at d617a47 (setup
-+21.0 ps, hold +1.7 ps at FF, clock-pin slew 39.2 ps at TT, on the flow's
-extraction); neither bin has been signed off on it.
+stopped in the closure stage, and ran that stage and the final stage at
+d617a47 (setup +21.0 ps, hold +1.7 ps at FF, clock-pin slew 39.2 ps at TT,
+73,410 cells, on the flow's extraction); neither bin has been signed off on
+it.
 Its stages took two to three times as long as on the machine of runs 8
 and 9 (detailed routing four hours), so a whole `make signoff` there takes
 about ten hours, more than one working session, and is finished by running
