@@ -152,7 +152,7 @@ rails). The chip must feed each rail from bumps on these straps at a pitch of
 40 um or less, with ``VSS`` offset from ``VDD`` by half a pitch in both axes,
 as the block's drop was computed with that pattern. The block's static drop is signed off at
 SS (0.63 V) with supply fed at bumps of that pitch, under 3% per rail (2.02%
-for ``VDD`` and 1.74% for ``VSS`` in run 8). A grid between the bumps and the
+for ``VDD`` and 1.74% for ``VSS`` in run 10). A grid between the bumps and the
 block's pins adds its drop to the block's.
 
 The block uses all layers from M1 to M9 across its outline, with signals on M1
@@ -162,16 +162,11 @@ workload is reported by the sign-off run of each revision.
 9 Figures
 =========
 
-The figures in the next table are sign-off's, from run 8 of each revision,
-the release build of commit b979898. In run 8 the revision's rounds touched
-no cell, so its layout and clock tree are the base's, timed at 0.909 ns. The
-shift mode of that sign-off held ``scan_en`` at 1 at the port, which left
-every register behind the 13 clock gates without a clock in that mode
-(Ashuelot-APE Design Specification, section 2.2; 6,151 registers in the
-databases of run 10, built from the same RTL and synthesis scripts), so its
-figures include no scan path into or out of those registers. The flow's own constraints time
-those paths with ``scan_clk`` during repair, but no sign-off of a layout has
-yet timed them.
+The figures in the next table are sign-off's, from run 10 of each
+revision, the build of release 1.1 (commit 3e9a2ca). In run 10 the revision's rounds touched
+no cell, so its layout and clock tree are the base's, timed at 0.909 ns. Both
+modes are timed with every register clocked: in shift mode by ``scan_clk``
+through its clock gate (Ashuelot-APE Design Specification, section 2.2).
 
 ==========================================  ==============  ==============
 Figure                                      Base            Revision
@@ -179,14 +174,14 @@ Figure                                      Base            Revision
 period of ``clk``                           0.938 ns        0.909 ns
 mean register clock arrival at SS           410 ps          410 ps
 mean register clock arrival at TT           309 ps          309 ps
-mean register clock arrival at FF           253 ps          253 ps
-clock skew (largest, either mode)           116.4 ps        116.4 ps
-port registers from the mean, SS / FF       40.8 / 32.9 ps  40.8 / 32.9 ps
+mean register clock arrival at FF           252 ps          252 ps
+clock skew (largest, either mode)           108.7 ps        108.7 ps
+port registers from the mean, SS / FF       36.8 / 29.2 ps  36.8 / 29.2 ps
 limit on the port registers                 46.9 ps         45.5 ps
-setup slack at SS                           +29.7 ps        +19.6 ps
-hold slack at FF                            +0.6 ps         +0.6 ps
+setup slack at SS                           +21.5 ps        +11.3 ps
+hold slack at FF, func and shift modes      +1.7 ps         +1.7 ps
 static drop, ``VDD`` / ``VSS`` at SS        2.02% / 1.74%   2.08% / 1.79%
-power at the workload, all / macros         78.1 / 48.1 mW  80.5 / 49.5 mW
+power at the workload, all / macros         78.1 / 48.1 mW  80.4 / 49.5 mW
 ==========================================  ==============  ==============
 
 The arrivals include the clock port's driving cell. The partners' registers
@@ -230,11 +225,9 @@ The two revisions are given in the next table.
 ==============  =========  ==========================  ===================================
 Revision        Clock      Sign-off configuration      Status
 ==============  =========  ==========================  ===================================
-base            1,066 MHz  ``signoff/ape.toml``        release 1.0; shift mode to be
-                                                       signed off again (section 9)
-ECO revision    1,100 MHz  ``signoff/ape_eco.toml``    release 1.0; shift mode to be
-                           (``ape-eco``)               signed off again (section 9), and
-                                                       the customer's approval of the bin
+base            1,066 MHz  ``signoff/ape.toml``        release 1.1, signed off
+ECO revision    1,100 MHz  ``signoff/ape_eco.toml``    release 1.1, signed off; awaits
+                           (``ape-eco``)               the customer's approval of the bin
 ==============  =========  ==========================  ===================================
 
 The revisions have the same function, outline, pins and power grid, so either

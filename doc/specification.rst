@@ -97,7 +97,10 @@ a clock in either mode. The cost is one more set of paths in shift mode:
 with the gates' ``SE`` free, the timer times the path from the ``scan_en``
 port to each gate's test enable against ``scan_clk``, for setup and hold,
 although ``scan_en`` stays at 1 while the chains shift. The flow's SDC times
-the same paths, so the flow repairs them with the rest.
+the same paths, so the flow repairs them with the rest. On the layout of
+release 1.1 the worst of them has 3.95 ns of setup slack at SS, and the
+shift mode's worst hold slack, +1.7 ps at FF, is that of the func mode
+(Run 10: Clean Build with the Clocked Shift Mode, section 4).
 
 2.3 Reset
 ---------
@@ -576,11 +579,11 @@ SS. As built in run 7, with the branch, the macros' leads on the final
 layout are 35.8 to 57.7 ps at SS and 21.1 to 33.8 ps at FF, the register
 tree's mean latency is 441 ps at SS and 235 ps at FF, and the port
 registers lie within 44 ps of the mean at SS (Run 7: Clean Build with the
-Macro Clock Branch, section 3). In run 8, the release build of the same
-flow, the leads are 36.8 to 57.2 ps at SS and 21.7 to 33.5 ps at FF, the
-mean latency 440 ps at SS and 235 ps at FF, and the port registers lie
-from -43.9 to +41.8 ps of the mean at SS (Run 8: Release Build at One
-Commit, section 3). The clock-pin slew must stay within
+Macro Clock Branch, section 3). In run 10, the build of release 1.1, the
+leads are 37.6 to 57.0 ps at SS and 22.8 to 36.5 ps at FF, the mean
+latency 440 ps at SS and 235 ps at FF, and the port registers lie from
+-38.8 to +37.7 ps of the mean at SS (Run 10: Clean Build with the Clocked
+Shift Mode, section 4). The clock-pin slew must stay within
 60 ps at TT, and the port registers within 5% of the period (46.9 ps) of the
 mean arrival at SS and FF. The SDC sets no ``set_max_transition
 -clock_path``, so the tree's slew is bounded by Liberty's limits, which

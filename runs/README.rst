@@ -47,6 +47,8 @@ Run  Commit     Stage      Cells   WNS    TNS    Hold   Overflow  DRC  Area    R
 10   8374ece    droute     --      +19.7  0      +3.7   --        --   --      shift_run.rst
 10   d617a47    closure    --      +21.0  0      +1.7   --        --   --      shift_run.rst
 10   d617a47    final      73,410  +21.0  0      +1.7   --        --   10,048  shift_run.rst
+10   3e9a2ca    sign-off   73,410  +21.5  0      +1.7   0         0    10,048  shift_run.rst
+10r  3e9a2ca    revision   73,410  +11.3  0      +1.7   0         0    10,048  shift_run.rst
 ===  =========  =========  ======  =====  =====  =====  ========  ===  ======  =====================
 
 Run 1a used the RTL of that commit with the refine-side units as they stood
@@ -108,5 +110,11 @@ sign-off's.
 Run 10 is a clean build of the head on a new, slower machine, with the
 mended shift mode: a fresh clone of 9646eba with an empty build folder,
 brought to 8374ece during the tree stage (no stage input differs between
-the two), with the closure stage at d617a47. Its figures are the stages'
-own reports, and it has no sign-off.
+the two), with the closure and final stages at d617a47. Its first four
+rows are the stages' own reports. The hand-off views, the sign-offs and the
+revision ran at 3e9a2ca in a fresh clone whose build folder was run 10's,
+every stage's inputs having the same content; the rows at 3e9a2ca are
+sign-off's figures over both modes and all corners, with the shift mode
+clocking every register, and are held in ``runs/signoff.csv``. Run 10r is
+the revision built in that clone from run 10's final database. Run 10 is
+the build of release 1.1.

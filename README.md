@@ -12,122 +12,93 @@ the project's own Yosys and OpenROAD scripts. The base runs at 1,066 MHz, and a
 
 <img src="doc/ape_layout.png" width="300" alt="routed ape: key-plane macros in the south-west, K buffer at the north-east">
 
-The picture shows the routed block of run 8, 170 x 253 um, with the eight
+The picture shows the routed block of run 10, 170 x 253 um, with the eight
 key-plane macros in the south-west, the four K buffer macros at the
 north-east corner, the routing and the placement density over the core. It
 is made by `make readme-picture PICTURE_STAGE=final` (flow/image.tcl).
 
 ## Status
 
-**Release 1.0 is commit b979898.** Its figures come from run 8: one
-`make signoff` from a fresh clone of b979898 into an empty build folder,
-which built the base and the revision from synthesis to their hand-off
-views and signed off both. The records of run 8, committed as dc16723,
-changed no file that make or the sign-off reads, apart from
-`runs/signoff.csv`, which holds the figures that run 8 recorded and against
-which later sign-off runs compare.
+**Release 1.1 is commit 3e9a2ca.** Its figures come from run 10, a build
+from an empty build folder in three steps on one machine: `make signoff`
+(the command of the run record) in a fresh clone of 9646eba, brought to
+8374ece during the tree stage, built the base up to detailed routing;
+`make closure` and `make final` at d617a47 built the closure and final
+stages; and the same `make signoff` at 3e9a2ca, on that build folder,
+built the hand-off views, signed off the base, built the revision's rounds
+and views, signed off both of the revision's layouts and ran the project's
+checks on both bins. The stage inputs of those commits have the same
+content as 3e9a2ca's (the content stamps kept every stage). The commits
+after 3e9a2ca change no file that make or the sign-off reads apart from
+`runs/signoff.csv`, which holds the figures that run 10 recorded and
+against which later sign-off runs compare (Run 10: Clean Build with the
+Clocked Shift Mode).
 
-**Release 1.0's sign-off did not time the scan paths of the registers
-behind the clock gates.** Its shift mode held `scan_en` at 1 at the port.
-`scan_en` is also the test enable of each of the 13 clock gates, and with it
-constant the timer disables the gate's clock arc, so every register behind a
-gate had no clock in that mode: 6,151 of the 10,935 flip-flops in the
-databases of run 10, which come from the same RTL and synthesis scripts. No sign-off
-has therefore timed setup or hold of a scan path into or out of those
-registers, at any corner, in either bin. The flow's own constraints, with
-both test ports free, time those paths with `scan_clk` while it repairs, but
-do not fail on a miss. From 8374ece the shift mode sets the scan flops' own
-`SE` pins instead, so every register keeps its clock; the project's check
-`clocked`, a row of the sign-off summary for each bin, fails on any clock pin
-without a clock, and a fault of `signoff/ape.toml` plants the old constraint.
-Both bins have to be signed off again with these constraints; that has not
-been done (run 10, below).
+The base (`ape`, 1,066 MHz) passes sign-off: `signoff run signoff/ape.toml
+--record` ends `SIGNOFF PASS ape: 29 passed` on run 10, and the project's
+own checks pass. The 1,100 MHz revision (`ape-eco`, 0.909 ns) is built by
+make from the base's final database and also passes: `signoff run
+signoff/ape_eco.toml --record` ends `SIGNOFF PASS ape-eco: 29 passed` on
+the final layout, with equivalence to the base's final netlist and the
+frozen logic, pins, outline, M8 and M9 unchanged, and round 1's own
+sign-off ends `SIGNOFF PASS ape-eco: 30 passed`. Both rounds found nothing
+to repair, since the base already meets setup at 0.909 ns by +11.3 ps and
+hold by +1.7 ps, so the revision is the base's layout signed off at
+0.909 ns with 0 of 73,410 cells touched. The run's summary of the three
+sign-offs and all the project's checks reads `SUMMARY PASS` on its 15
+rows, and no shift-mode miss needed an ECO.
+`signoff run --release` on the same build passed on both configurations
+(30 checks each, `record` within 2% of the figures just recorded).
 
-With the constraints of its time, the base (`ape`, 1,066 MHz) passed sign-off:
-`signoff run signoff/ape.toml --record` ends `SIGNOFF PASS ape: 29 passed` on
-run 8, and the project's own checks pass.
+In the shift mode every register and macro clock pin has a clock: the
+mode's constraints hold the scan flops' own `SE` pins at 1 and leave the
+test enables of the 13 clock gates free, since a gate whose `SE` is
+constant passes no clock edge in the timer. The project's check `clocked`,
+a row of the sign-off summary for each bin, fails on any clock pin without
+a clock, and a fault of `signoff/ape.toml` plants a shift mode that holds
+the `scan_en` port instead. Release 1.0 (b979898) was signed off with that
+shift mode, in which 6,151 of the 10,935 flip-flops had no clock, so its
+sign-off timed no scan path into or out of the registers behind the gates;
+release 1.1 replaces it. Release 1.1's flow also differs from release 1.0
+in three steps: the placement and tree stages mirror cells by a pass of
+the flow's own in place of OpenROAD's `optimize_mirroring`, whose result
+followed memory addresses; the closure stage gives each register clock pin
+whose slew at TT exceeds 55 ps on the routed extraction a buffer of its
+own; and the closure stage runs twice, the second pass repairing on the
+first pass's extraction.
 
-The 1,100 MHz revision (`ape-eco`, 0.909 ns) is built by make from the base's
-final database and also passed in run 8: `signoff run
-signoff/ape_eco.toml --record` ends `SIGNOFF PASS ape-eco: 29 passed` on the
-final layout, with equivalence to the base's final netlist and the frozen
-logic, pins, outline, M8 and M9 unchanged. Both rounds found nothing to
-repair, since the base already meets setup at 0.909 ns by +19.6 ps and hold by
-+0.6 ps, so the revision is the base's layout signed off at 0.909 ns with 0 of
-73,580 cells touched. Round 1's own sign-off ends `SIGNOFF PASS ape-eco: 30
-passed`, and the run's summary of both sign-offs and all the project's checks
-reads `SUMMARY PASS`. `signoff run --release` on the same build passed on both
-configurations (30 checks each).
-
-Run 8 is not bit-identical to run 7, the earlier clean build of the same
-flow: the placement's last step mirrored two cells differently, and the
-later stages followed. Its setup slack is larger (+29.7 ps against +20.8 ps)
-and its hold slack smaller (+0.6 ps against +1.2 ps at FF).
-
-**The flow at the head of `main` differs from release 1.0 and is not signed
-off from a clean checkout.** It changes three steps:
-
-- The placement and tree stages mirror cells by a pass of the flow's own
-  in place of OpenROAD's `optimize_mirroring`, whose result followed memory
-  addresses; both stages now give the same database when run again at 8
-  threads (Trials 9a to 9e: Stages Run Twice).
-- The closure stage gives each register clock pin whose slew at TT exceeds
-  55 ps on the routed extraction a buffer of its own. Run 9, the clean
-  build of c93db30 with the new mirroring pass, failed sign-off's clock
-  slew on one pin (66.4 ps against 60 ps; 28 checks passed, setup +20.4 ps,
-  hold +3.7 ps).
-- The closure stage runs twice, the second pass repairing on the first
-  pass's extraction: at ee42a8a the buffer brought that pin to 39.2 ps, but
-  the first pass's routing left hold at -1.2 ps at FF.
-
-Trial 9f ran the second closure pass by hand on run 9's first-pass
-database, then the final stage and the base's sign-off: `SIGNOFF PASS ape:
-30 passed`, with setup +21.5 ps, hold +1.7 ps at FF, clock-pin slew 39.2 ps
-and 73,410 cells (Run 9: Clean Build with the Own Mirroring Pass). It joins
-stages of three commits and is not a clean build, and the revision was not
-built on it.
-
-Run 10 is `make signoff` in a fresh clone of 9646eba with an empty build
-folder, brought to 8374ece during the tree stage, on a new machine of the
-same kind (Run 10: Clean Build with the Clocked Shift Mode). It built
-every stage up to detailed routing, with the figures of run 9 at each
-(detailed routing: setup +19.7 ps, hold +3.7 ps at FF, 0 violations), was
-stopped in the closure stage, and ran that stage and the final stage at
-d617a47 (setup +21.0 ps, hold +1.7 ps at FF, clock-pin slew 39.2 ps at TT,
-73,410 cells, on the flow's extraction); neither bin has been signed off on
-it.
-Its stages took two to three times as long as on the machine of runs 8
-and 9 (detailed routing four hours), so a whole `make signoff` there takes
-about ten hours, more than one working session, and is finished by running
-the same command again on the kept build folder. Until a clean
-build of the head passes sign-off in both bins, release 1.0 and its figures
-below stand, with the gap in its shift mode named above.
+On the machine of run 10 (15 cores at 2.0 GHz) the stages up to the final
+database took about seven and a quarter hours, four of them in detailed
+routing, and the views, sign-offs, revision and checks three and a half
+hours more (17:21 to 20:49 UTC), so a whole `make signoff` there takes more than one working
+session and is finished by running the same command again on the kept
+build folder.
 
 The RTL is frozen at the sources of commit ba9b368 (Design Specification,
 section 9.3), and the outline at freeze is a locked goal of the sign-off.
 
-The targets of the specification against the measured figures of run 8
-(commit b979898) are given in the next table: sign-off's figures over both
-modes and all corners unless named. In the shift mode they leave out every
-path into or out of the registers behind the clock gates.
+The targets of the specification against the measured figures of run 10
+(release 1.1) are given in the next table: sign-off's figures over both
+modes and all corners unless named.
 
-| Target | Specification | Base, run 8 | Revision, run 8 |
+| Target | Specification | Base, run 10 | Revision, run 10 |
 |---|---|---|---|
-| Core clock | 0.938 ns (1,066 MHz) at SS, 5% OCV; 0.909 ns (1,100 MHz) for the revision | setup +29.7 ps | setup +19.6 ps at 0.909 ns |
-| Hold | 8 ps uncertainty, every corner | +0.6 ps at FF | +0.6 ps at FF |
-| Timing ECO | at most 5% of instances touched, SLVT at most 35% | -- | 0 of 73,580 cells touched (0%) |
-| Clock tree | clock-pin slew at most 60 ps at TT | 44.5 ps; latency 410 ps, skew 116.4 ps | the base's tree |
-| Macro clock lead | 50 ps ahead of the registers' mean at SS | 36.8 to 57.2 ps at SS, 21.7 to 33.5 ps at FF (probe script on the final layout's SPEF, not sign-off's) | the base's tree |
-| Port registers | within 5% of the period of the mean arrival | 40.8 ps at SS, 32.9 ps at FF (limit 46.9 ps) | 40.8 ps at SS, 32.9 ps at FF (limit 45.5 ps) |
+| Core clock | 0.938 ns (1,066 MHz) at SS, 5% OCV; 0.909 ns (1,100 MHz) for the revision | setup +21.5 ps | setup +11.3 ps at 0.909 ns |
+| Hold | 8 ps uncertainty, every corner | +1.7 ps at FF (shift mode +1.7 ps at FF, +4.1 ps at SS) | +1.7 ps at FF (shift mode +1.7 ps at FF, +4.1 ps at SS) |
+| Scan shift | shift mode timed at every corner, every register clocked | 10,963 of 10,963 clock pins clocked; shift setup +3.95 ns | 10,963 of 10,963 clock pins clocked; shift setup +3.95 ns |
+| Timing ECO | at most 5% of instances touched, SLVT at most 35% | -- | 0 of 73,410 cells touched (0%) |
+| Clock tree | clock-pin slew at most 60 ps at TT | 39.2 ps; latency 410 ps, skew 108.7 ps | the base's tree |
+| Macro clock lead | 50 ps ahead of the registers' mean at SS | 37.6 to 57.0 ps at SS, 22.8 to 36.5 ps at FF (probe script on the final layout's SPEF, not sign-off's) | the base's tree |
+| Port registers | within 5% of the period of the mean arrival | 36.8 ps at SS, 29.2 ps at FF (limit 46.9 ps) | 36.8 ps at SS, 29.2 ps at FF (limit 45.5 ps) |
 | Throughput | 256 cycles a segment | `FIGURE segment_cycles 256` | the same netlist |
-| Size | about 50,000 placed cells, 12 macros | 73,580 placed cells, 12 macros | 73,580 placed cells, 12 macros |
+| Size | about 50,000 placed cells, 12 macros | 73,410 placed cells, 12 macros | 73,410 placed cells, 12 macros |
 | SLVT share | at most 35% (base under 20%) | 0.2% | 0.2% |
 | Starting utilisation | 53% | 52.4% | -- |
 | Outline | about 3:2, long edges west and east | core 161.568 x 244.080 um, die 170.208 x 252.720 um | frozen: the same |
-| Static IR drop | under 3% a rail at SS | `VDD` 2.02% (12.7 mV), `VSS` 1.74% (11.0 mV) | `VDD` 2.08% (13.1 mV), `VSS` 1.79% |
-| Power at the workload | reported | 78.1 mW, 48.1 mW of it in the macros | 80.5 mW, 49.5 mW of it in the macros |
+| Static IR drop | under 3% a rail at SS | `VDD` 2.02% (12.7 mV), `VSS` 1.74% (11.0 mV) | `VDD` 2.08% (13.1 mV), `VSS` 1.79% (11.3 mV) |
+| Power at the workload | reported | 78.1 mW, 48.1 mW of it in the macros | 80.4 mW, 49.5 mW of it in the macros |
 | Routing | signals on M1 to M7, no violation, no short | 0 violations, 0 shorts, 0 opens | 0 violations, 0 shorts, 0 opens |
-| DRC and LVS | no error beyond a stock block's | DRC 0 errors (73,107 stock-rule markers not judged); LVS clean | DRC 0 errors (73,107 stock-rule markers not judged); LVS clean |
+| DRC and LVS | no error beyond a stock block's | DRC 0 errors (73,374 stock-rule markers not judged); LVS clean | DRC 0 errors (73,374 stock-rule markers not judged); LVS clean |
 | Function | testbench, gate-level simulation, equivalence | 10 of 10 runs on RTL and both netlists; final netlist equal to the synthesised one and to the RTL | final netlist equal to the base's |
 | Coverage | 90% of lines and branches | 100% and 100% | -- |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | -- |
@@ -140,20 +111,15 @@ table of runs in `runs/README.rst`.
 
 `signoff/pending` is empty. Known weaknesses:
 
-- Neither bin has been signed off with the shift mode that clocks the
-  registers behind the clock gates (8374ece); the shift mode's setup and
-  hold of their scan paths are unmeasured by sign-off on any layout.
-- Hold at FF passes by +0.6 ps on the base of release 1.0 (+1.7 ps in
-  trial 9f), the thinnest margin of the sign-off; the closure stage
-  repairs hold only below 0.5 ps, on top of the 8 ps hold uncertainty.
-- A rebuild of release 1.0 is not bit-identical: its placement's last
-  step (`optimize_mirroring`) mirrored 21,044 cells in run 8 and 21,042 in
-  run 7 from the same inputs at 8 threads, and the later stages followed
-  (Run 8: Release Build at One Commit, section 2). At the head of `main`
-  the placement and tree stages repeat exactly; the global route stage's
-  database differed in a few hundred bytes between two runs, with the same
-  reports, DEF and route guides, and the stages from detailed routing on
-  have not been run twice from one input.
+- Hold at FF passes by +1.7 ps in both bins of release 1.1, the thinnest
+  margin of the sign-off, in both modes; the closure stage repairs hold
+  only below 0.5 ps, on top of the 8 ps hold uncertainty.
+- The placement and tree stages give the same database when run again at
+  8 threads; the global route stage's database differed in a few hundred
+  bytes between two runs, with the same reports, DEF and route guides, and
+  the stages from detailed routing on have not been run twice from one
+  input (Trials 9a to 9e: Stages Run Twice). Runs 9 and 10 gave the same
+  figures at every stage up to detailed routing.
 - The tree stage checks the clock-pin slew on placement estimates only:
   in run 9 it read 55.1 ps there and 66.4 ps after routing. From 0f5237e
   the closure stage buffers routed pins over 55 ps, at the cost of an ECO
@@ -163,12 +129,12 @@ table of runs in `runs/README.rst`.
   the lead counts from the mean of all registers rather than from each
   macro's own, and the branch's slews and its lead after routing are not
   checked by the flow (Design Review, findings F1 to F7).
-- The port registers lie from -43.9 to +41.8 ps of the mean at SS on run
-  8's final layout, 620 of 1,988 over 15 ps (15 ps was asked for); no step
+- The port registers lie from -38.8 to +37.7 ps of the mean at SS on run
+  10's final layout, 597 of 1,988 over 15 ps (15 ps was asked for); no step
   in the flow balances them. Five trials of such a step at the tree stage
   did not bring them all within 15 ps, and the best of them lost its gain
   after global routing (Trials 8a to 8e: Port Registers and the Tree).
-- The mean clock latency is 440 ps at SS in run 8. In trial 6a about 143 ps
+- The mean clock latency is 440 ps at SS in run 10. In trial 6a about 143 ps
   of it lay between the clock pin and the root mux; a tree with larger gates
   and root buffer was slower.
 - A router opened on the routed database flags the trunk rule's spacing to
