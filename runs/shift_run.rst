@@ -354,7 +354,9 @@ was run twice from one input. The whole-block route after DRT-1231 was not
 needed.
 
 ``.ci/run`` passed on clean clones of 6952f1e and of 4f96535 with an empty
-HOME (about 30 minutes each on this machine, beside run 10). ``signoff run
+HOME (about 30 minutes each on this machine, beside run 10), and on a clean
+clone of 3c7971d, the commit of this record's sign-off sections, from 20:52
+to 21:15 UTC after run 10 had ended. ``signoff run
 signoff/ape.toml --early`` on run 10's placed database with the mended
 constraints passed its checks (lock, placement, exceptions, constrained,
 sdc).

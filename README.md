@@ -130,7 +130,9 @@ table of runs in `runs/README.rst`.
   macro's own, and the branch's slews and its lead after routing are not
   checked by the flow (Design Review, findings F1 to F7).
 - The port registers lie from -38.8 to +37.7 ps of the mean at SS on run
-  10's final layout, 597 of 1,988 over 15 ps (15 ps was asked for); no step
+  10's final layout (probe script `runs/trials/clock_tree_probe.tcl` with
+  the final stage's SPEF), 597 of 1,988 over 15 ps (15 ps was asked for),
+  and within 36.8 ps by sign-off's port skew check; no step
   in the flow balances them. Five trials of such a step at the tree stage
   did not bring them all within 15 ps, and the best of them lost its gain
   after global routing (Trials 8a to 8e: Port Registers and the Tree).
