@@ -85,7 +85,7 @@ modes and all corners unless named.
 |---|---|---|---|
 | Core clock | 0.938 ns (1,066 MHz) at SS, 5% OCV; 0.909 ns (1,100 MHz) for the revision | setup +21.5 ps | setup +11.3 ps at 0.909 ns |
 | Hold | 8 ps uncertainty, every corner | +1.7 ps at FF (shift mode +1.7 ps at FF, +4.1 ps at SS) | +1.7 ps at FF (shift mode +1.7 ps at FF, +4.1 ps at SS) |
-| Scan shift | shift mode timed at every corner, every register clocked | 10,963 of 10,963 clock pins clocked; shift setup +3.95 ns | 10,963 of 10,963 clock pins clocked; shift setup +3.95 ns |
+| Scan shift | shift mode timed at every corner, every register clocked | 10,963 of 10,963 clock pins clocked (check `clocked`); shift setup +3.95 ns | 10,963 of 10,963 clock pins clocked (check `clocked-eco`); shift setup +3.95 ns |
 | Timing ECO | at most 5% of instances touched, SLVT at most 35% | -- | 0 of 73,410 cells touched (0%) |
 | Clock tree | clock-pin slew at most 60 ps at TT | 39.2 ps; latency 410 ps, skew 108.7 ps | the base's tree |
 | Macro clock lead | 50 ps ahead of the registers' mean at SS | 37.6 to 57.0 ps at SS, 22.8 to 36.5 ps at FF (probe script on the final layout's SPEF, not sign-off's) | the base's tree |
