@@ -72,7 +72,7 @@ foreach {corner property} [list $slow_corner arrival_max_rise $fast_corner arriv
     puts [format "%-3s macro leads: %.1f to %.1f ps" $corner \
         [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
     set offsets [lmap pin $port_pins { expr {[get_property $pin $property] - $mean} }]
-    set over [llength [lsearch -all -inline -not [lmap o $offsets { expr {abs($o) > $port_limit} }] 0]]
+    set over [llength [lsearch -all -exact [lmap o $offsets { expr {abs($o) > $port_limit} }] 1]]
     puts [format "%-3s port registers: %.1f to %.1f ps from the mean, %d of %d over %.1f ps" $corner \
         [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $over [llength $port_pins] $port_limit]
 }
