@@ -142,8 +142,9 @@ table.
        0's records, which wait for R responses held until that beat, so the
        recipe deadlocks and the last segment never gets a marker.
      - medium
-     - The condition counts from the segment's own last fill beat and its
-       query's last beat, 272 cycles (Ashuelot-APE Interface Specification,
+     - The condition counts 272 cycles from the segment's edge T, which is
+       set by its own fill, its query and the segment before it, never by a
+       later segment's beat (Ashuelot-APE Interface Specification,
        section 6.2).
      - ``+test=exact`` (two-segment query)
    * - C2

@@ -291,9 +291,10 @@ the segment have been judged, and every earlier record of the same query has
 been offered before the segment's first fill beat, no score of the segment
 enters M before its keys are judged. M at the decision of each key x is then Mmin(x), and the
 survivor set is exact. All keys of a segment have been judged 272 cycles
-after the later of two edges: the one at which the fill port accepted the
-segment's last beat and the one at which the input stream accepted its
-query's last beat. This holds while ``axi_arready`` is high and no more than 32
+after its edge T, the latest of three edges: the one at which the fill port
+accepted the segment's last beat, the one at which the input stream accepted
+its query's last beat, and the edge 256 cycles after T of the segment before
+it on the fill port. This holds while ``axi_arready`` is high and no more than 32
 survivors wait for their records to be accepted on the survivor stream,
 because the K buffer then has a slot for each and the scan never waits for a
 survivor mask.
